@@ -77,3 +77,20 @@ set_input_delay  {*}$reference -max $outside $inputs
 set_input_delay  {*}$reference -min 0        $inputs
 set_output_delay {*}$reference -max $outside $outputs
 set_output_delay {*}$reference -min 0        $outputs
+
+# -----------------------------------------------------------------------------
+# Scan enable in the flow
+# -----------------------------------------------------------------------------
+# scan_en is a test control: the specification's test protocol changes it
+# only while clk runs at the 10 ns shift period, and sign-off's func and
+# shift modes hold it by case analysis. The flow leaves it free so that
+# shift paths get hold repair, and times its transitions at the shift
+# period: the capture edge is 8 core periods after the launch edge
+# (8 x 1250 ps = 10 ns) and hold stays on the launch edge. The scan shift
+# bench asserts that every scan_en change lies in a clock period of at least
+# 10 ns (qfm_scan_tb, check of the test protocol).
+
+if {$qfm_mode eq "flow"} {
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold  7 -from [get_ports scan_en]
+}

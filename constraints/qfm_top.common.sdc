@@ -154,3 +154,23 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_cl
 # Hold between asynchronous clocks has no meaning, and the bounds above stay
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Test controls in the flow
+# -----------------------------------------------------------------------------
+# scan_en and test_mode are test controls: the specification's test protocol
+# changes them only while both clocks run at the 10 ns shift period, and
+# sign-off's func and shift modes hold them by case analysis. The flow leaves
+# them free so that shift paths get hold repair, and times their transitions
+# at the shift period: 8 periods of clk and 2 of ring_clk after the launch
+# edge, with hold on the launch edge. The scan shift bench asserts that every
+# scan_en change lies in a clock period of at least 10 ns (qfm_scan_tb, check
+# of the test protocol).
+
+if {$qfm_mode eq "flow"} {
+    set test_ports [get_ports {scan_en test_mode}]
+    set_multicycle_path -setup 8 -from $test_ports -to [get_clocks clk]
+    set_multicycle_path -hold  7 -from $test_ports -to [get_clocks clk]
+    set_multicycle_path -setup 2 -from $test_ports -to [get_clocks ring_clk]
+    set_multicycle_path -hold  1 -from $test_ports -to [get_clocks ring_clk]
+}

@@ -763,6 +763,40 @@ setup and the 5% derates, about 860 ps are left for the way compare, the
 forwarding from B3 and B4 and the victim choice. This is an estimate,
 because the macro has only a typical view.
 
+12.4 Test protocol
+------------------
+
+``scan_en`` and ``test_mode`` change only while both clocks run at the shift
+period of 10 ns, and never within a rising edge of ``clk``. Sign-off holds
+them by case analysis in each mode. The implementation flow leaves them
+free, so that the shift paths get hold repair, and times their changes over
+8 periods of ``clk`` and 2 of ``ring_clk`` with hold on the launch edge.
+The scan shift testbench checks the protocol at every change of
+``scan_en``: the rising edges of ``clk`` before and after it must lie at
+least 10 ns apart.
+
+12.5 Clock trees
+----------------
+
+Each level has its own tree on ``clk`` from its clock pin. The top's tree
+runs from the ``clk`` pin at the north edge centre to the top's own
+registers and to the five partition clock pins, and is balanced so that
+the partitions' registers are clocked with the top's. The ring clock has a
+tree of its own in the top. The memories' clock pins hang on the register
+tree at the depth of the registers.
+
+The limits below hold at SS with extracted parasitics. Skew is the spread
+of the clock arrivals over a level's registers and memory clock pins, and
+insertion delay is the mean arrival from the level's clock pin.
+
+====================== ========= ==============================================
+Figure                 Limit     Reason
+====================== ========= ==============================================
+Skew, each level       100 ps    8% of the period, within the path budgets
+Insertion, partition   350 ps    leaves the top's tree room to balance them
+Insertion, top         600 ps    the partitions' delay and the top's strip
+====================== ========= ==============================================
+
 13. Credits
 ===========
 

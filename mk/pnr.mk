@@ -12,8 +12,9 @@ PNR_SDC_qfm_top   ?= constraints/qfm_top.flow.sdc
 PNR_SCAN          := flow/scan/scan.tcl
 
 # Timing views of the partitions, read by every stage of the top
-PNR_VIEWS := $(foreach partition,qfm_bank qfm_merge,\
-  $(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition)_slow.lib)
+PNR_CORNERS := slow typical fast
+PNR_VIEWS := $(foreach partition,qfm_bank qfm_merge,$(BUILD)/$(partition)/$(partition).lef \
+  $(foreach corner,$(PNR_CORNERS),$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 
 .PHONY: pnr-force
 
@@ -32,7 +33,7 @@ endef
 # 1 level, 2 stage, 3 input file, 4 script, 5 further inputs
 define pnr_stage
 $(BUILD)/$(1)/$(2).inputs: $(3) $(PNR_DIR)/$(4) $(PNR_DIR)/load.tcl $(PNR_DIR)/$(1).tcl \
-    $(PNR_SDC_$(1)) $(5) pnr-force
+    $(PNR_SDC_$(1)) constraints/$(1).common.sdc $(5) pnr-force
 	$$(pnr_hash)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
@@ -57,12 +58,12 @@ $(eval $(call pnr_level,qfm_merge))
 $(eval $(call pnr_level,qfm_top,$(PNR_VIEWS)))
 
 # -----------------------------------------------------------------------------
-# Partition views for the top, one corner a session
+# Partition views for the top from the routed database, one corner a session
 # -----------------------------------------------------------------------------
 
 define pnr_views
-$(BUILD)/$(1)/$(1)_$(2).inputs: $(BUILD)/$(1)/3_4_dplace.odb $(PNR_DIR)/views.tcl \
-    $(PNR_DIR)/load.tcl $(PNR_DIR)/$(1).tcl $(PNR_SDC_$(1)) pnr-force
+$(BUILD)/$(1)/$(1)_$(2).inputs: $(BUILD)/$(1)/6_final.odb $(PNR_DIR)/views.tcl \
+    $(PNR_DIR)/load.tcl $(PNR_DIR)/$(1).tcl $(PNR_SDC_$(1)) constraints/$(1).common.sdc pnr-force
 	$$(pnr_hash)
 
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).inputs
@@ -72,11 +73,13 @@ $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).inputs
 	  || { tail -25 $(BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
-$(foreach partition,qfm_bank qfm_merge,$(foreach corner,slow fast,\
-  $(eval $(call pnr_views,$(partition),$(corner)))))
+# The top's own views are for chip integration and read the partitions'.
+$(foreach level,$(PNR_LEVELS),$(foreach corner,$(PNR_CORNERS),\
+  $(eval $(call pnr_views,$(level),$(corner)))))
 
-$(BUILD)/qfm_bank/qfm_bank.lef: $(BUILD)/qfm_bank/qfm_bank_slow.lib
-$(BUILD)/qfm_merge/qfm_merge.lef: $(BUILD)/qfm_merge/qfm_merge_slow.lib
+$(foreach level,$(PNR_LEVELS),$(eval $(BUILD)/$(level)/$(level).lef: $(BUILD)/$(level)/$(level)_slow.lib))
+$(foreach level,$(PNR_LEVELS),$(eval $(BUILD)/$(level)/$(level).v: $(BUILD)/$(level)/$(level)_slow.lib))
+$(foreach corner,$(PNR_CORNERS),$(eval $(BUILD)/qfm_top/qfm_top_$(corner).inputs: $(PNR_VIEWS)))
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -93,9 +96,10 @@ endef
 $(foreach level,bank merge top,$(foreach target,$(PNR_TARGETS),\
   $(eval $(call pnr_target,$(word 1,$(subst :, ,$(target))),$(level),$(word 2,$(subst :, ,$(target)))))))
 
-.PHONY: views-bank views-merge
-views-bank: $(BUILD)/qfm_bank/qfm_bank_slow.lib $(BUILD)/qfm_bank/qfm_bank_fast.lib
-views-merge: $(BUILD)/qfm_merge/qfm_merge_slow.lib $(BUILD)/qfm_merge/qfm_merge_fast.lib
+.PHONY: views-bank views-merge views-top
+views-bank: $(foreach corner,$(PNR_CORNERS),$(BUILD)/qfm_bank/qfm_bank_$(corner).lib)
+views-merge: $(foreach corner,$(PNR_CORNERS),$(BUILD)/qfm_merge/qfm_merge_$(corner).lib)
+views-top: $(foreach corner,$(PNR_CORNERS),$(BUILD)/qfm_top/qfm_top_$(corner).lib)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -15,9 +15,9 @@ SCAN_WIDTH_qfm_merge   := 4
 SCAN_WIDTH_qfm_top     := 23
 SCAN_DEFINES_qfm_top   := -DQFM_TOP
 
-.PHONY: scan-shift scan-shift-bank scan-shift-merge scan-shift-top
+.PHONY: scan-shift scan-shift-bank scan-shift-merge scan-shift-top scan-protocol-selftest
 
-scan-shift: scan-shift-bank scan-shift-merge scan-shift-top
+scan-shift: scan-shift-bank scan-shift-merge scan-shift-top scan-protocol-selftest
 
 # -----------------------------------------------------------------------------
 # Trace, build and shift
@@ -51,3 +51,24 @@ endef
 $(eval $(call scan_level,qfm_bank,bank))
 $(eval $(call scan_level,qfm_merge,merge))
 $(eval $(call scan_level,qfm_top,top))
+
+# -----------------------------------------------------------------------------
+# Test protocol check on a bad clock
+# -----------------------------------------------------------------------------
+
+# The bank's shift is run again with clk at 1250 ps across the scan_en rise.
+# The target passes only when the protocol check fails and every chain still
+# passes, so that the failure comes from the check alone.
+SCAN_SELFTEST_LOG := $(BUILD)/qfm_bank/scan/protocol_selftest.log
+
+scan-protocol-selftest: scan-shift-bank
+	@vvp -n $(BUILD)/qfm_bank/scan/shift.vvp +level=qfm_bank +chains=$(BUILD)/qfm_bank/scan/chains.txt \
+	  +fast_scan_en > $(SCAN_SELFTEST_LOG) 2>&1 || true
+	@grep -E '^SCAN' $(SCAN_SELFTEST_LOG) | sed 's/^/  /' || tail -5 $(SCAN_SELFTEST_LOG)
+	@grep -q '^SCAN FAIL protocol' $(SCAN_SELFTEST_LOG) \
+	  || { echo "SCAN FAIL protocol check missed a 1250 ps clock"; exit 1; }
+	@! grep -E '^SCAN .* chain .* FAIL' $(SCAN_SELFTEST_LOG) > /dev/null \
+	  || { echo "SCAN FAIL a chain failed in the protocol self-test"; exit 1; }
+	@test "$$(grep -E '^SCAN (PASS|FAIL)$$' $(SCAN_SELFTEST_LOG) | tail -1)" = "SCAN FAIL" \
+	  || { echo "SCAN FAIL the run passed with a protocol failure"; exit 1; }
+	@echo "SCAN PASS protocol check fails on a 1250 ps clock"

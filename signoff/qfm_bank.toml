@@ -6,10 +6,14 @@ include = "signoff/qfm_bank.limits.toml"
 design  = "designs/qfm_bank.json"
 patience = 3
 
+# Build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/qfm_bank/1_synth.v"
-odb   = "build/qfm_bank/6_final.odb"
-gds   = "build/qfm_bank/6_final.gds"
+synth = "$build/qfm_bank/1_synth.v"
+odb   = "$build/qfm_bank/6_final.odb"
+gds   = "$build/qfm_bank/6_final.gds"
 
 # Modes
 [[mode]]

@@ -6,10 +6,14 @@ include = "signoff/qfm_merge.limits.toml"
 design  = "designs/qfm_merge.json"
 patience = 3
 
+# Build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/qfm_merge/1_synth.v"
-odb   = "build/qfm_merge/6_final.odb"
-gds   = "build/qfm_merge/6_final.gds"
+synth = "$build/qfm_merge/1_synth.v"
+odb   = "$build/qfm_merge/6_final.odb"
+gds   = "$build/qfm_merge/6_final.gds"
 
 # Modes
 [[mode]]

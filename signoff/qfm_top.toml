@@ -6,10 +6,14 @@ include = "signoff/qfm_top.limits.toml"
 design  = "designs/qfm_top.json"
 patience = 4
 
+# Build folder, which -D build=FOLDER points at another copy
+[vars]
+build = "build"
+
 [files]
-synth = "build/qfm_top/1_synth.v"
-odb   = "build/qfm_top/6_final.odb"
-gds   = "build/qfm_top/6_final.gds"
+synth = "$build/qfm_top/1_synth.v"
+odb   = "$build/qfm_top/6_final.odb"
+gds   = "$build/qfm_top/6_final.gds"
 
 # Modes
 [[mode]]
@@ -32,15 +36,15 @@ load_ff   = 10
 # Hardened partitions
 [[macro]]
 name = "qfm_bank"
-lef  = "build/qfm_bank/qfm_bank.lef"
-gds  = "build/qfm_bank/6_final.gds"
-lib  = { slow = "build/qfm_bank/qfm_bank_slow.lib", typical = "build/qfm_bank/qfm_bank_typical.lib", fast = "build/qfm_bank/qfm_bank_fast.lib" }
+lef  = "$build/qfm_bank/qfm_bank.lef"
+gds  = "$build/qfm_bank/6_final.gds"
+lib  = { slow = "$build/qfm_bank/qfm_bank_slow.lib", typical = "$build/qfm_bank/qfm_bank_typical.lib", fast = "$build/qfm_bank/qfm_bank_fast.lib" }
 
 [[macro]]
 name = "qfm_merge"
-lef  = "build/qfm_merge/qfm_merge.lef"
-gds  = "build/qfm_merge/6_final.gds"
-lib  = { slow = "build/qfm_merge/qfm_merge_slow.lib", typical = "build/qfm_merge/qfm_merge_typical.lib", fast = "build/qfm_merge/qfm_merge_fast.lib" }
+lef  = "$build/qfm_merge/qfm_merge.lef"
+gds  = "$build/qfm_merge/6_final.gds"
+lib  = { slow = "$build/qfm_merge/qfm_merge_slow.lib", typical = "$build/qfm_merge/qfm_merge_typical.lib", fast = "$build/qfm_merge/qfm_merge_fast.lib" }
 
 # Memories inside the partitions
 [[macro]]

@@ -15,20 +15,25 @@ module qfm_scan_tb;
   // Design under test
   // ===========================================================================
 
+  localparam real SHIFT_HALF = 5.0;
+  localparam real CORE_HALF  = 0.625;
+
   logic             clk      = 1'b0;
   logic             ring_clk = 1'b0;
+  logic             scan_en  = 1'b0;
   logic [WIDTH-1:0] scan_in  = '0;
   wire  [WIDTH-1:0] scan_out;
+  real              clk_half = SHIFT_HALF;
 
   // Both clocks run in phase at the 10 ns shift period
-  always #5 clk = ~clk;
-  always #5 ring_clk = ~ring_clk;
+  always #(clk_half) clk = ~clk;
+  always #(SHIFT_HALF) ring_clk = ~ring_clk;
 
   // Functional inputs are left open. A flop that took D instead of SI would
   // then shift an unknown value, which the compare catches.
   `QFM_LEVEL dut (
     .clk        (clk),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
 `ifdef QFM_TOP
     .ring_clk   (ring_clk),
@@ -38,6 +43,47 @@ module qfm_scan_tb;
 `endif
     .scan_out   (scan_out)
   );
+
+  // ===========================================================================
+  // Test protocol
+  // ===========================================================================
+
+  // The flow times scan_en as a multicycle path of 8 core periods, which is
+  // met only while clk runs at the shift period. Every change of scan_en must
+  // therefore fall strictly between two rising edges of clk that are at least
+  // 10 ns apart.
+  localparam real SHIFT_PERIOD = 2.0 * SHIFT_HALF;
+
+  realtime last_rise         = -1.0;
+  realtime change_time       = -1.0;
+  logic    change_pending    = 1'b0;
+  int      scan_en_changes   = 0;
+  int      protocol_failures = 0;
+
+  always @(scan_en) begin
+    if ($realtime == last_rise) begin
+      $display("SCAN FAIL protocol scan_en changed on the rising edge of clk at %0.0f ps",
+               $realtime * 1000.0);
+      protocol_failures++;
+    end
+    change_pending = 1'b1;
+    change_time    = $realtime;
+    scan_en_changes++;
+  end
+
+  always @(posedge clk) begin
+    if (change_pending && $realtime == change_time) begin
+      $display("SCAN FAIL protocol scan_en changed on the rising edge of clk at %0.0f ps",
+               $realtime * 1000.0);
+      protocol_failures++;
+    end else if (change_pending && last_rise >= 0.0 && $realtime - last_rise < SHIFT_PERIOD) begin
+      $display("SCAN FAIL protocol scan_en changed at %0.0f ps in a clk period of %0.0f ps",
+               change_time * 1000.0, ($realtime - last_rise) * 1000.0);
+      protocol_failures++;
+    end
+    change_pending = 1'b0;
+    last_rise      = $realtime;
+  end
 
   // ===========================================================================
   // Chains from the trace
@@ -96,6 +142,7 @@ module qfm_scan_tb;
   int cycles;
   int seed;
   int failures;
+  bit fast_scan_en;
 
   initial begin
     read_chains();
@@ -107,8 +154,22 @@ module qfm_scan_tb;
       cycles = (chain_length[chain] > cycles) ? chain_length[chain] : cycles;
     cycles = cycles + EXTRA;
 
+    // Capture
+    // +fast_scan_en runs clk at the core period across the scan_en rise, so
+    // the protocol check must fail while every chain still shifts.
+    fast_scan_en = $test$plusargs("fast_scan_en");
+    repeat (2) @(negedge clk);
+    if (fast_scan_en)
+      clk_half = CORE_HALF;
+    repeat (2) @(negedge clk);
+
+    // Shift
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
+      if (n == 0)
+        scan_en = 1'b1;
+      if (n == 2)
+        clk_half = SHIFT_HALF;
       observed[n] = scan_out;
       stimulus[n] = $random(seed);
       scan_in     = stimulus[n];
@@ -139,6 +200,11 @@ module qfm_scan_tb;
       if (errors != 0)
         failures++;
     end
+
+    $display("SCAN %-9s protocol scan_en changes %0d %s", level, scan_en_changes,
+             (protocol_failures == 0) ? "PASS" : "FAIL");
+    if (protocol_failures != 0)
+      failures++;
 
     if (failures == 0) begin
       $display("SCAN PASS");

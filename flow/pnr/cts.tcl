@@ -9,7 +9,7 @@ define_corners slow fast
 rename read_liberty flow_read_liberty
 proc read_liberty {file} {
   flow_read_liberty -corner slow $file
-  flow_read_liberty -corner fast [string map {_SS_ _FF_} $file]
+  flow_read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
 }
 source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
@@ -177,13 +177,6 @@ dict for {name pins} $memories {
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 
-# scan_en switches only in the shift mode, on its 10 ns clock, and sign-off's
-# func mode holds it at 0. The flow SDC leaves it free at the func period so
-# that shift paths get hold repair, and so times it into the clock gates' SE
-# pins against a clock that the tree brings about 150 ps early. Its setup gets
-# the shift period here (8 cycles), and hold stays at the same edge.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
 
 estimate_parasitics -placement
 detailed_placement

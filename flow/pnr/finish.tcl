@@ -7,7 +7,7 @@ define_corners slow fast
 rename read_liberty flow_read_liberty
 proc read_liberty {file} {
   flow_read_liberty -corner slow $file
-  flow_read_liberty -corner fast [string map {_SS_ _FF_} $file]
+  flow_read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
 }
 source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
@@ -16,10 +16,10 @@ source [file join $root flow pnr $level.route.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
+if {[llength [info procs level_finish]] > 0} {
+  level_finish
+}
 
-# scan_en at the shift period, as in cts.tcl
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -37,15 +37,24 @@ save_stage 6_final.odb
 # DEF and GDS
 # -----------------------------------------------------------------------------
 
-# The platform's KLayout technology names its LEF relative to the DEF's
-# folder, so the DEF is written into a folder of its own with a link to the
-# platforms. A folder that holds other LEF files would have them read too.
+# KLayout places each cell from its LEF. The platform's technology file
+# names only the technology LEF, and a cell without its LEF is placed from
+# its GDS origin, which puts every flipped cell a row off. A technology file
+# of the run lists every LEF, relative to the DEF's folder as KLayout reads
+# them.
 set stream [file join $build stream]
 file mkdir $stream
-set link [file join $stream platforms]
-if {[catch {file readlink $link}]} {
-  file link -symbolic $link [file join $::env(FLOW_HOME) platforms]
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+foreach {lef lib} $macro_views {
+  lappend lef_files [file normalize $lef]
+}
+set lyt [file join $stream $design.lyt]
+exec python3 [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
+  --template [file join $platform KLayout asap7.lyt] --output $lyt \
+  --lef-files {*}$lef_files --reference-dir $stream 2>@1
 set def [file join $stream 6_final.def]
 write_def $def
 
@@ -55,17 +64,22 @@ set cell_gds {}
 foreach vt {R L SL} {
   lappend cell_gds [file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds]
 }
+if {[info exists macro_gds]} {
+  lappend cell_gds {*}$macro_gds
+}
 set ::env(GDS_ALLOW_EMPTY) [join $empty_gds_cells |]
 set failed [catch {
   exec klayout -zz -rd design_name=$design -rd in_def=$def -rd in_files=[join $cell_gds] \
     -rd seal_file= -rd layer_map= -rd out_file=[file join $stream 6_final.gds] \
-    -rd tech_file=[file join $platform KLayout asap7.lyt] \
+    -rd tech_file=$lyt \
     -r [file join $::env(FLOW_HOME) util def2stream.py] 2>@1
 } stream_log]
 set stream_lines [split $stream_log \n]
-set missing [lsearch -all -inline $stream_lines {Warning: Macro not found*}]
-puts [join [lsearch -all -inline -not $stream_lines {Warning: Macro not found*}] \n]
-utl::info FLW 161 "[llength $missing] masters taken from the cell GDS in place of LEF"
+puts $stream_log
+set missing [lsearch -all -inline $stream_lines {*Macro not found*}]
+if {[llength $missing] > 0} {
+  utl::error FLW 161 "[llength $missing] masters have no LEF in the stream-out: [lrange $missing 0 4]"
+}
 if {$failed || [lsearch -glob $stream_lines {*\[ERROR\]*}] >= 0} {
   utl::error FLW 162 "GDS stream-out failed"
 }

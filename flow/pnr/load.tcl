@@ -38,7 +38,7 @@ if {$level eq "qfm_top"} {
 # -----------------------------------------------------------------------------
 
 source $platform/liberty_suppressions.tcl
-set liberty_corner [dict get {slow SS fast FF} $corner]
+set liberty_corner [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%_%_nldm_211120.lib.gz INVBUF_%_%_nldm_220122.lib.gz
                  OA_%_%_nldm_211120.lib.gz SIMPLE_%_%_nldm_211120.lib.gz

@@ -63,3 +63,23 @@ set pdn_strap_m9    {width 1.6   spacing 1.6   pitch 25.0 offset 12.5}
 
 set routing_layers  {M2 M7}
 set place_density   0.60
+
+# Cut pitches keep the wide-strap via arrays at the deck's cut spacing, which
+# is wider than the technology LEF's.
+proc top_grid {} {
+  global pdn_strap_m7 pdn_strap_m8 pdn_strap_m9 macro_masters macro_halo
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  stripe core M7 $pdn_strap_m7
+  stripe core M8 $pdn_strap_m8
+  stripe core M9 $pdn_strap_m9
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M7}
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [concat $macro_halo $macro_halo]
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}

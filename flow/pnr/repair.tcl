@@ -120,6 +120,75 @@ set added [buffer_tree scan_en {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {24 4}]
 utl::info FLW 131 "scan_en: $removed placement buffers removed, $added tree buffers added"
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every port meets only buffers, inverters or partitions, so a port that
+# meets a flop or a gate gets a buffer at its pin. Hold repair buffers most
+# input ports later, but not those with hold slack to spare, such as
+# disp_ready into the skid buffer control. The logic moves behind the new
+# buffer, and repair_design then sizes the new net.
+proc port_buffer {bterm master} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set port [$bterm getName]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_port_buffer]
+  set inner [odb::dbNet_create $block ${port}_port]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc buffer_logic_ports {master} {
+  set block [ord::get_db_block]
+  set clock_ports {clk ring_clk}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[$inst isBlock] || [regexp {^(BUF|INV)} $cell]} {
+        continue
+      }
+      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      port_buffer $bterm $master
+      incr count
+    }
+  }
+  return $count
+}
+
+set port_buffers [buffer_logic_ports BUFx4_ASAP7_75t_L]
+utl::info FLW 132 "$port_buffers port buffers added"
+
+# -----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # -----------------------------------------------------------------------------
 

@@ -7,7 +7,7 @@ define_corners slow fast
 rename read_liberty flow_read_liberty
 proc read_liberty {file} {
   flow_read_liberty -corner slow $file
-  flow_read_liberty -corner fast [string map {_SS_ _FF_} $file]
+  flow_read_liberty -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $file]
 }
 source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
@@ -85,11 +85,11 @@ set input_db [dict get {5_1_groute 4_1_cts.odb 5_2_route 5_1_groute.odb} $stage]
 load_stage $input_db
 set_dont_use $dont_use
 
-# scan_en at the shift period, as in cts.tcl
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
 
 set_wire_rc -clock -layer $clock_wire_layer
+if {[llength [info procs level_route]] > 0} {
+  level_route
+}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
