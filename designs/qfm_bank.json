@@ -58,7 +58,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=hazards +seed=1",
+      "+test=merge_rules +seed=1",
+      "+test=tags +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_ring +seed=1",
+      "+test=reset_min +seed=1",
+      "+test=config +seed=1",
+      "+test=idle +seed=1",
+      "+test=ring +seed=1",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,11 @@ model = ["models/fakeregfile_64x64.v"]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The bench runs the whole block, so the merge partition's memory needs its model
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

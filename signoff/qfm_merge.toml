@@ -62,6 +62,15 @@ load_ff   = 10
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The bench runs the whole block, so the banks' memories need their models
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -131,7 +131,7 @@ utl::info FLW 131 "scan_en: $removed placement buffers removed, $added tree buff
 proc port_buffer {bterm master} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
-  set port [$bterm getName]
+  set port [string map {[ _ ] {}} [$bterm getName]]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_port_buffer]
   set inner [odb::dbNet_create $block ${port}_port]
   if {[$bterm getIoType] eq "INPUT"} {
@@ -195,7 +195,12 @@ utl::info FLW 132 "$port_buffers port buffers added"
 global_connect
 estimate_parasitics -placement
 
-repair_design
+# Extracted wires after routing read up to 100 ps slower in slew than the
+# placement and global route estimates, on nets of about 100 loads, so the
+# repairs keep a margin on the Liberty limit and split such nets. The
+# fanout limit is the flow's own, and the constraints set none.
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 25 -cap_margin 10
 
 # repair_design strings buffers along the die-long scan_en net of the top,
 # 350 ps past the partitions' pin budget; repair_timing rebuffers it.

@@ -104,7 +104,8 @@ if {$stage eq "5_1_groute"} {
   estimate_parasitics -global_routing
   report_stage 5_0_groute $overflow -
 
-  repair_design
+  set_max_fanout 24 [current_design]
+  repair_design -slew_margin 25 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
