@@ -251,8 +251,11 @@ the forwarded state, like a lookup. If the set holds an expired resident, or
 during a drain a resident to be drained, it evicts the lowest such way as a
 single and the sweep stays on the set. Otherwise it leaves nothing and the
 sweep moves to the next set. Only one eviction operation is in B1 or B2 at a
-time, so at most one is issued every 3 cycles. The evictor runs only while
-``cfg_age_limit`` is not 0 or a drain is running.
+time, so at most one is issued every 3 cycles, and exactly one every 3
+cycles while no lookup is offered. The evictor runs only while
+``cfg_age_limit`` is not 0 or a drain is running. When ``cfg_age_limit`` is
+written from 0 to a limit, the first epoch
+advance follows within one epoch (256 cycles at the shortest setting).
 
 A drain starts on a pulse of ``ord_drain``. qfm_order advances the epoch with
 the pulse, and the bank records as the drain epoch the value of ``ord_epoch``
@@ -267,7 +270,8 @@ epoch advances only at drains, so every resident is at most one drain old and
 never aliases. While it is on, the evictor removes a resident once it is
 ``cfg_age_limit`` epochs old, provided the sweep visits its set within the
 remaining epochs. Under sustained input to one bank the evictor gets one slot
-in 17 cycles, so a full sweep can take several epochs at the shortest epoch of
+in 19 cycles (16 cycles kept out, the issue, and the two cycles that the
+previous operation spends in B1 and B2), so a full sweep can take several epochs at the shortest epoch of
 256 cycles. A resident that then reaches 16 epochs aliases, survives a drain
 and leaves with later input or a later drain. This is a known weakness of the
 4-bit stamp.
@@ -275,7 +279,7 @@ and leaves with later input or a later drain. This is a known weakness of the
 5.3 Candidate queue
 -------------------
 
-The candidate queue holds ``EVQ_DEPTH`` candidates of 321 bits, 8 by default
+The candidate queue holds ``EVQ_DEPTH`` candidates of 321 bits, 4 by default
 and 4 to 12 allowed. It sends one candidate a cycle on ``cand_`` when the
 bank holds a credit of the merge partition.
 

@@ -26,6 +26,15 @@ module qfm_tb;
   localparam int MAX_ERRORS         = 12;
   localparam longint FOREVER        = 64'h7FFF_FFFF_FFFF_FFFF;
 
+  // Age evictor at AGE.shift 0. An eviction operation spends one cycle each
+  // in B1 and B2. Under input in every cycle the next one then waits 16
+  // kept-out cycles and its own issue cycle, 19 cycles in all. A single
+  // reaches disp_ within the latency.
+  localparam int EPOCH_CYCLES       = 256;
+  localparam int EVICT_IDLE_CYCLES  = 3;
+  localparam int EVICT_BUSY_CYCLES  = 19;
+  localparam int EVICT_LATENCY      = 40;
+
   localparam logic [1:0] EVENT_SINGLE = 2'd1;
   localparam logic [1:0] EVENT_PAIR   = 2'd2;
 

@@ -1071,8 +1071,148 @@
     wait_sent();
   endtask
 
+  // Age limit. The residents are stamped while the limit is 0, so the epoch
+  // timer is stopped, and it resumes when a limit is loaded. The first epoch
+  // advance therefore comes within one epoch after the load.
+  bit feed_on = 0;
+
+  function automatic int still_in(frag_t list [$]);
+    int count;
+    count = 0;
+    foreach (list[i])
+      count += int'(frag_by_key.exists(frag_key(list[i])));
+    return count;
+  endfunction
+
+  function automatic void check_departures(frag_t list [$], int ids [$], longint early, longint late, string what);
+    longint left;
+    foreach (list[i]) begin
+      if (frag_by_key.exists(frag_key(list[i]))) begin
+        fail($sformatf("%s: resident %0d still in at cycle %0d, due by %0d", what, i, core_cycle, late));
+      end else begin
+        left = frag_left_at[ids[i]];
+        if (left <= early || left > late)
+          fail($sformatf("%s: resident %0d left at cycle %0d, due after %0d and by %0d", what, i, left, early,
+                         late));
+      end
+    end
+  endfunction
+
+  task automatic send_residents(frag_t list [$], ref int ids [$]);
+    foreach (list[i])
+      send(list[i]);
+    wait_sent();
+    ids.delete();
+    foreach (list[i])
+      ids.push_back(frag_by_key[frag_key(list[i])]);
+  endtask
+
+  // Full-coverage singles to one bank in every cycle, never inserted
+  task automatic feed_bank(int bank);
+    while (feed_on) begin
+      if (stim_queue.size() < 8)
+        send(frag_simple(fresh_pos({6'(rnd()), 2'(bank)}), 16'hFFFF));
+      @(posedge clk);
+    end
+  endtask
+
+  // Two lone residents and a full set in every bank. They expire at the
+  // limit-th epoch advance after the load, and an idle sweep of 64 sets and
+  // 6 evictions takes them out.
+  task automatic age_window(int limit);
+    frag_t  residents [$];
+    int     ids [$];
+    longint written;
+    longint early;
+    longint late;
+    longint first;
+    longint last;
+    for (int bank = 0; bank < 4; bank++) begin
+      residents.push_back(frag_simple(fresh_pos({6'(bank * 9 + 3), 2'(bank)}), 16'h0006));
+      residents.push_back(frag_simple(fresh_pos({6'(bank * 9 + 38), 2'(bank)}), 16'h0060));
+      for (int way = 0; way < 4; way++)
+        residents.push_back(frag_simple(fresh_pos({6'(bank * 9 + 20), 2'(bank)}), 16'h0600));
+    end
+    send_residents(residents, ids);
+    wait_cycles(2 * EPOCH_CYCLES);
+    if (still_in(residents) != residents.size())
+      fail($sformatf("%0d residents evicted with the age limit at 0", residents.size() - still_in(residents)));
+
+    written = core_cycle;
+    ring_write(ADDR_AGE, 8'(limit));
+    wait_settled();
+    early = written + longint'(limit - 1) * EPOCH_CYCLES;
+    late = core_cycle + longint'(limit) * EPOCH_CYCLES + EVICT_IDLE_CYCLES * (64 + 6 + 1) + EVICT_LATENCY;
+    while (still_in(residents) > 0 && core_cycle <= late)
+      @(posedge clk);
+    check_departures(residents, ids, early, late, $sformatf("age limit %0d", limit));
+    first = late;
+    last = early;
+    foreach (ids[i]) begin
+      if (frag_left_at[ids[i]] < first)
+        first = frag_left_at[ids[i]];
+      if (frag_left_at[ids[i]] > last)
+        last = frag_left_at[ids[i]];
+    end
+    $display("config: age limit %0d, departures from cycle %0d to %0d, bounds %0d to %0d", limit, first, last,
+             early + 1, late);
+    ring_write(ADDR_AGE, 8'h00);
+    wait_settled();
+  endtask
+
+  // Four expired residents of one set while their bank takes a lookup in
+  // every cycle. The forced slot must still take them, one eviction
+  // operation at a time.
+  task automatic forced_evictions(int bank);
+    frag_t  residents [$];
+    int     ids [$];
+    longint times [$];
+    longint written;
+    longint late;
+    for (int way = 0; way < 4; way++)
+      residents.push_back(frag_simple(fresh_pos({6'(bank * 16 + 7), 2'(bank)}), 16'h0900));
+    send_residents(residents, ids);
+
+    feed_on = 1;
+    fork
+      feed_bank(bank);
+    join_none
+    wait_cycles(32);
+    rate_cycles = 0;
+    rate_accepts = 0;
+    rate_on = 1;
+    written = core_cycle;
+    ring_write(ADDR_AGE, 8'h01);
+    wait_settled();
+    late = core_cycle + EPOCH_CYCLES + EVICT_BUSY_CYCLES * (64 + 4 + 1) + EVICT_LATENCY;
+    while (still_in(residents) > 0 && core_cycle <= late)
+      @(posedge clk);
+    rate_on = 0;
+    feed_on = 0;
+    if (rate_accepts * 100 < rate_cycles * 90)
+      fail($sformatf("testbench: bank %0d took %0d fragments in %0d cycles, input not sustained", bank,
+                     rate_accepts, rate_cycles));
+    check_departures(residents, ids, written, late, $sformatf("bank %0d under input", bank));
+
+    // Evictions of one set follow each other
+    foreach (ids[i])
+      if (!frag_by_key.exists(frag_key(residents[i])))
+        times.push_back(frag_left_at[ids[i]]);
+    times.sort();
+    for (int i = 1; i < times.size(); i++)
+      if (times[i] - times[i - 1] > EVICT_BUSY_CYCLES)
+        fail($sformatf("bank %0d under input: evictions of one set %0d cycles apart", bank, times[i] - times[i - 1]));
+    $display("config: bank %0d evictions under input at cycles %p, %0d of %0d cycles accepted", bank, times,
+             rate_accepts, rate_cycles);
+
+    ring_write(ADDR_AGE, 8'h00);
+    wait_sent();
+    wait_outstanding(200);
+  endtask
+
   task automatic test_config();
     logic [7:0] keys [$];
+    watchdog_cycles = 60000;
     start_block();
     all_keys(keys);
 
@@ -1110,13 +1250,26 @@
     write_depth_tol(16'h0040);
     write_slope_tol(12'h010);
     probe(24'h0040, 1);
+
+    // Age limit from an empty block, with the idle drain off
+    flush_all();
+    ring_write(ADDR_IDLE, 8'h00);
+    ring_write(ADDR_AGE, 8'h00);
+    wait_settled();
+    age_window(1);
+    age_window(2);
+    age_window(15);
+    for (int bank = 0; bank < 4; bank++)
+      forced_evictions(bank);
   endtask
 
   // ===========================================================================
   // idle
   // ===========================================================================
 
-  // Lone residents, each of which must expire between its bounds
+  // Residents inserted one by one, each of which must expire between its
+  // bounds. Every set takes four residents two rounds apart, so its ways
+  // hold different stamps.
   task automatic age_phase(int limit, int shift, int count, int interval);
     int     ids [$];
     frag_t  f;
@@ -1124,11 +1277,13 @@
     longint life;
     longint last;
     int     remaining;
+    int     round;
     period = 256 << shift;
     ring_write(ADDR_AGE, 8'({shift[2:0], limit[3:0]}));
     wait_settled();
     for (int i = 0; i < count; i++) begin
-      f = frag_simple(fresh_pos({6'((i / 4) * 5), 2'(i)}), 16'h0110);
+      round = i / 4;
+      f = frag_simple(fresh_pos({6'(((round / 8) * 2 + round % 2) * 5), 2'(i)}), 16'h0110);
       send(f);
       wait_sent();
       ids.push_back(frag_by_key[frag_key(f)]);
@@ -1173,6 +1328,14 @@
     for (int i = 0; i < (run_on - 64) / 8; i++)
       send(frag_simple(fresh_any(), 16'hFFFF), 7);
     wait_sent();
+
+    // The second drain starts at least 16 cycles after the last single, so
+    // every resident of the first drain must still be in
+    remaining = 0;
+    foreach (residents[i])
+      remaining += frag_by_key.exists(frag_key(residents[i]));
+    if (remaining != residents.size())
+      fail($sformatf("%0d residents inserted during an idle drain were evicted by it", residents.size() - remaining));
 
     // Second drain
     waited = 0;
@@ -1331,7 +1494,9 @@
       fail($sformatf("idle drain left %0d of the residents present at its start", remaining));
     wait_outstanding(1000);
 
-    // Second drain late in the first one, and the eviction rate of a drain
+    // Second drain late in the first one, and the eviction rate of a drain.
+    // The two calls start their first drains two epochs apart, so that
+    // their drain epochs differ in bit 1.
     drain_restart(300);
     drain_restart(330);
     for (int bank = 0; bank < 4; bank++)
