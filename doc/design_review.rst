@@ -128,18 +128,50 @@ W3    minor     The hash-change drain with one pulse of      The pulse is repeat
 5. Surviving mutants
 ====================
 
-The mutant check draws 30 mutants over all modules and 20 in control logic.
-The runs catch 28 of 30 and 20 of 20. The two survivors are listed below with
-the reason that no port shows them when the block is used as specified. Both
-were read in the RTL and tried in the bench. Neither is proved equivalent by
-a tool.
+The mutant check draws 30 mutants over all modules and 20 in control logic,
+for each level with its own bench. Every survivor got a check in the bench
+where the ports can show it. The survivors that remain are listed below with
+the reason that no port shows them when the block is used as specified. Each
+was read in the RTL and, where the table says so, tried as a copy of the RTL
+in the bench. None is proved equivalent by a tool.
+
+The figures of the last runs are listed below.
+
+=========== ================ ================ ===========================================
+Level       All              Control          Run
+=========== ================ ================ ===========================================
+qfm_top     28 of 30         20 of 20         ``signoff --only bench,coverage,mutants``
+qfm_bank    29 of 30         19 of 20         bank partition mutants after the age checks
+qfm_merge   30 of 30         18 of 20         merge partition mutants after the status and
+                                              round-robin checks
+=========== ================ ================ ===========================================
+
+The bank's first runs caught 20 of 30 with the workload run alone and 24 of
+30 with all twelve runs. The config run then gained bounds on each
+resident's life at age limits 1, 2 and 15 and on forced evictions under
+sustained input, and the idle run a check that residents inserted during a
+drain stay. The merge partition's two survivors in the all set (the empty
+status forced to 1, and the round-robin pointer) are caught by a status read
+in the tags run and a fairness check in the backpressure run.
 
 ======================================== ===================================================================
 Mutant                                   Reason that no legal port sequence shows it
 ======================================== ===================================================================
 Tag read enable of u_bank0's first tag   Every cycle in which B2 uses tag data was preceded by an enabled
-macro stuck at 1                         read of the same address, so the extra reads are never consumed.
+macro stuck at 1 (top)                   read of the same address, so the extra reads are never consumed.
 Pending owner write not cleared by       The extra write lands during reset. A read after reset of a tag not
-reset in the packer                      yet allocated returns zero whatever the macro holds, and an
+reset in the packer (top)                yet allocated returns zero whatever the macro holds, and an
                                          allocated tag is written again before its quad is offered.
+Stamp table clear address bit 2          The mutated port is the reset clear of one set. An uncleared set
+(bank)                                   keeps stale stamps only on ways whose valid bits are clear, and a
+                                         way is stamped again when it is next inserted.
+b3_candidate not reset (bank, control)   It is loaded from B2, which the reset has cleared, so it is 0
+                                         within two cycles of a reset of at least 8 cycles.
+FIFO idle term of stat_empty stuck at    stat_empty reaches the ports only through the AND with the banks'
+1 (merge, control)                       empty flags, and a bank is not empty while a FIFO entry holds one
+                                         of its credits. Tried as an RTL copy: all runs pass.
+Reset value of bank 2's candidate        The extra pulse leaves while u_bank2 is still in reset, one cycle
+credit flop inverted (merge, control)    behind rst, and credits met in reset are dropped (9.1, 9.6). Tried
+                                         as an RTL copy: all runs pass and the bank's credit assertion
+                                         never fires.
 ======================================== ===================================================================

@@ -336,6 +336,10 @@ M4       Two-entry skid buffer to dispatch. Owner macro write at the tag.
 A failed pair needs two output cycles, so M3 stalls M1 to M2b for one cycle.
 M3 also stalls when no tag is free or the skid buffer is full.
 
+The round robin in M1 grants the next non-empty FIFO upward from the one
+granted last, and starts at bank 0 after reset. A bank whose FIFO holds a
+candidate is therefore granted within four grants.
+
 The timing of one candidate is listed below, for a candidate at the pins in
 cycle c. The latency from ``candN_valid`` to ``disp_valid`` is 6 cycles, and the
 newer quad of a failed pair follows one cycle later.

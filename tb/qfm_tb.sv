@@ -277,6 +277,10 @@ module qfm_tb;
   int          watch_bank = -1;
   longint      watch_times  [$];
 
+  // Banks of the dispatched quads, in dispatch order
+  bit          order_log = 0;
+  int          order_banks  [$];
+
   // Configuration as the ring holds it, and the words the core may still use
   logic [7:0]  ring_regs    [8];
   cfg_t        cfg_now;
@@ -549,6 +553,8 @@ module qfm_tb;
     last_quad_tag = tag;
     if (watch_bank >= 0 && int'(hash_key(pos, cfg_now.fold) & 8'h03) == watch_bank)
       watch_times.push_back(core_cycle);
+    if (order_log)
+      order_banks.push_back(int'(hash_key(pos, cfg_now.fold) & 8'h03));
     quads_count++;
     total_quads++;
 

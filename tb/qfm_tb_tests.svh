@@ -290,6 +290,39 @@
   // backpressure
   // ===========================================================================
 
+  // Every bank holds a backlog in the merge partition when dispatch resumes,
+  // so after the quads already past M1 any four in a row come from four banks.
+  task automatic round_robin_burst();
+    int first;
+    int last;
+    bit seen [4];
+    disp_mode = DISP_HOLD;
+    for (int i = 0; i < 48; i++)
+      send(frag_simple(fresh_pos({6'(rnd()), 2'(i % 4)}), 16'hFFFF));
+    wait_sent();
+    wait_cycles(100);
+    order_banks.delete();
+    order_log = 1;
+    disp_mode = DISP_ALWAYS;
+    wait_events();
+    order_log = 0;
+    if (order_banks.size() != 48)
+      fail($sformatf("round robin: %0d quads after dispatch resumed, expected 48", order_banks.size()));
+
+    first = 8;
+    last = 40;
+    for (int i = first; i + 3 < last && i + 3 < order_banks.size(); i++) begin
+      seen = '{default: 0};
+      for (int k = 0; k < 4; k++)
+        seen[order_banks[i + k]] = 1;
+      if (!(seen[0] && seen[1] && seen[2] && seen[3])) begin
+        fail($sformatf("round robin: quads %0d to %0d after dispatch resumed come from banks %0d %0d %0d %0d",
+                       i, i + 3, order_banks[i], order_banks[i + 1], order_banks[i + 2], order_banks[i + 3]));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_backpressure();
     logic [7:0] keys [$];
     frag_t      residents [$];
@@ -297,6 +330,19 @@
     enter_exact();
     exp_delay_min = 2;
     exp_delay_max = 12;
+
+    // One bank against a stopped dispatch from its first credits on. A
+    // credit too many after reset overruns its candidate FIFO.
+    disp_mode = DISP_HOLD;
+    for (int i = 0; i < 40; i++)
+      send(frag_simple(fresh_pos({6'(rnd()), 2'd2}), 16'hFFFF));
+    wait_cycles(400);
+    disp_mode = DISP_ALWAYS;
+    wait_sent();
+    wait_events();
+
+    // Round robin with every candidate FIFO full
+    round_robin_burst();
 
     // Hits with dispatch stopped
     for (int hold = 60; hold <= 180; hold += 60) begin
@@ -716,6 +762,7 @@
     int         waited;
     int         quads;
     logic [6:0] tag;
+    logic [7:0] data;
     start_block();
 
     // Every tag outstanding
@@ -763,6 +810,37 @@
     for (int i = 0; i < 8; i++)
       read_queue.push_back('{due: 32'(0), tag: 7'(rnd())});
     wait_reads();
+
+    // Candidates past M1 held by an empty free list, with every credit home
+    // and the skid buffer empty. Only the merge partition's own flag is low.
+    auto_export = 0;
+    quads = total_quads;
+    for (int i = 0; i < 128; i++)
+      send(frag_simple(fresh_any(), 16'hFFFF));
+    waited = 0;
+    while (total_quads < quads + 128 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int bank = 0; bank < 3; bank++)
+      send(frag_simple(fresh_pos({6'(rnd()), 2'(bank)}), 16'hFFFF));
+    wait_sent();
+    wait_cycles(STATUS_WINDOW);
+    if (total_quads != quads + 128)
+      fail($sformatf("%0d quads dispatched with reads held, expected 128", total_quads - quads));
+    ring_read(ADDR_STATUS, data);
+    if (data[1])
+      fail("STATUS shows all empty with candidates held in the merge partition");
+    auto_export = 1;
+    for (int t = 0; t < 128; t++)
+      if (tag_busy[t])
+        read_queue.push_back('{due: 32'(core_cycle + rnd_range(1, 40)), tag: 7'(t)});
+    wait_outstanding(2000);
+    wait_reads();
+    wait_cycles(200);
+    ring_read(ADDR_STATUS, data);
+    if (!data[1])
+      fail("STATUS does not show all empty after every quad has left");
 
     // Tags reused many times
     exp_delay_min = 1;
