@@ -128,8 +128,20 @@ module qfm_bank_input (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, because the state before it is
+  // arbitrary, and a gate-level run starts from random flop values.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(push && count == 4'(ENTRIES)));
       assert (!(take && !offer));
     end

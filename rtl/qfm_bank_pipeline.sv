@@ -359,9 +359,21 @@ module qfm_bank_pipeline (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, because the state before it is
+  // arbitrary, and a gate-level run starts from random flop values.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A position is never resident in two ways of a set
   always @(posedge clk) begin
-    if (!rst && b2_valid && !b2_evict) begin
+    if (!rst && checking && b2_valid && !b2_evict) begin
       assert ((decide_match & (decide_match - 4'd1)) == 4'd0);
     end
   end

@@ -113,8 +113,20 @@ module qfm_bank_queue #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, because the state before it is
+  // arbitrary, and a gate-level run starts from random flop values.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(push && free == 4'd0));
       assert (!(credit_pulse && credits == 3'(MERGE_CREDITS)));
     end

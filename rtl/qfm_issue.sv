@@ -104,9 +104,21 @@ module qfm_issue (
     end
   end
 
+  // The checks start at the first reset, because the state before it is
+  // arbitrary, and a gate-level run starts from random flop values.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Counter bounds
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       for (int b = 0; b < 4; b++) begin
         assert (credit_count[b] <= CREDITS);
       end

@@ -141,8 +141,20 @@ module qfm_merge_candidate_fifo (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, because the state before it is
+  // arbitrary, and a gate-level run starts from random flop values.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(input_valid && count == 3'(DEPTH)));
       assert (!(pop && count == 3'd0));
     end

@@ -112,8 +112,20 @@ module qfm_merge_tag_list (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, because the state before it is
+  // arbitrary, and a gate-level run starts from random flop values.
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(allocate && !tag_available));
       assert (!tag_available || reserved[tag]);
     end
