@@ -131,14 +131,20 @@ if {$qfm_mode ne "shift"} {
     set_input_delay {*}$reference(ring_clk) 0 [get_ports ring_rst_n]
 
     # rst_n is asynchronous and enters a two-flop synchronizer, so only its
-    # arrival is bounded, within one core cycle, and hold has no meaning
+    # arrival is bounded, within one core cycle, and hold has no meaning. The
+    # flow keeps the hold check, because the shift mode drives the reset
+    # from the tester on the clock edge and times its hold.
     set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
+    if {$qfm_mode eq "func"} {
+        set_false_path -hold -from [get_ports rst_n]
+    }
 
     # ring_rst_n is asynchronous and enters a two-flop synchronizer on
     # ring_clk, bounded like rst_n
     set_max_delay -ignore_clock_latency 1250 -from [get_ports ring_rst_n]
-    set_false_path -hold -from [get_ports ring_rst_n]
+    if {$qfm_mode eq "func"} {
+        set_false_path -hold -from [get_ports ring_rst_n]
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -173,4 +179,9 @@ if {$qfm_mode eq "flow"} {
     set_multicycle_path -hold  7 -from $test_ports -to [get_clocks clk]
     set_multicycle_path -setup 2 -from $test_ports -to [get_clocks ring_clk]
     set_multicycle_path -hold  1 -from $test_ports -to [get_clocks ring_clk]
+
+    # Each test port carries an input delay on both clocks, and the one on
+    # the other clock would be taken as a crossing into the 1.25 ns bound.
+    set_false_path -from [get_clocks ring_clk] -through $test_ports -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through $test_ports -to [get_clocks ring_clk]
 }

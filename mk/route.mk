@@ -1,5 +1,5 @@
 # =============================================================================
-# route.mk : clock tree, routing and GDS stages of the partitions
+# route.mk : clock tree, routing and GDS stages of every level
 # =============================================================================
 
 ROUTE_THREADS  := 4
@@ -10,10 +10,10 @@ ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $
 # -----------------------------------------------------------------------------
 
 # As in pnr.mk, a stage reruns only when the hash of its inputs changes.
-# 1 level, 2 stage, 3 input database, 4 script
+# 1 level, 2 stage, 3 input database, 4 script, 5 further inputs
 define route_stage
 $(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3) $(PNR_DIR)/$(4) $(PNR_DIR)/load.tcl $(PNR_DIR)/$(1).tcl \
-    $(PNR_DIR)/$(1).route.tcl $(PNR_SDC_$(1)) constraints/$(1).common.sdc pnr-force
+    $(PNR_DIR)/$(1).route.tcl $(PNR_SDC_$(1)) constraints/$(1).common.sdc $(5) pnr-force
 	$$(pnr_hash)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
@@ -34,14 +34,27 @@ endef
 
 $(foreach partition,qfm_bank qfm_merge,$(eval $(call route_level,$(partition))))
 
+# The top reads the partitions' views at every stage and merges their GDS at
+# the last, and builds its clock trees with a script of its own.
+ROUTE_PARTITIONS := $(PNR_VIEWS) $(BUILD)/qfm_bank/6_final.gds $(BUILD)/qfm_merge/6_final.gds
+
+$(eval $(call route_stage,qfm_top,4_1_cts,3_4_dplace.odb,top_cts.tcl,$(ROUTE_PARTITIONS)))
+$(eval $(call route_stage,qfm_top,5_1_groute,4_1_cts.odb,route.tcl,$(ROUTE_PARTITIONS)))
+$(eval $(call route_stage,qfm_top,5_2_route,5_1_groute.odb,route.tcl,$(ROUTE_PARTITIONS)))
+$(eval $(call route_stage,qfm_top,6_final,5_2_route.odb,finish.tcl,$(ROUTE_PARTITIONS)))
+$(BUILD)/qfm_top/6_final.gds: $(BUILD)/qfm_top/6_final.odb
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: cts-bank route-bank gds-bank cts-merge route-merge gds-merge
+.PHONY: cts-bank route-bank gds-bank cts-merge route-merge gds-merge cts-top route-top gds-top
 cts-bank:    $(BUILD)/qfm_bank/4_1_cts.odb
 route-bank:  $(BUILD)/qfm_bank/5_2_route.odb
 gds-bank:    $(BUILD)/qfm_bank/6_final.gds
 cts-merge:   $(BUILD)/qfm_merge/4_1_cts.odb
 route-merge: $(BUILD)/qfm_merge/5_2_route.odb
 gds-merge:   $(BUILD)/qfm_merge/6_final.gds
+cts-top:     $(BUILD)/qfm_top/4_1_cts.odb
+route-top:   $(BUILD)/qfm_top/5_2_route.odb
+gds-top:     $(BUILD)/qfm_top/6_final.gds

@@ -74,3 +74,15 @@ endef
 $(foreach level,bank merge top,$(eval $(call handoff_level,$(level))))
 
 handoff: handoff-bank handoff-merge handoff-top
+
+# -----------------------------------------------------------------------------
+# Routed layout pictures for the documents
+# -----------------------------------------------------------------------------
+
+# doc/images/LEVEL_routed.png are generated here and committed.
+.PHONY: pictures
+pictures: $(foreach level,bank merge top,doc/images/qfm_$(level)_routed.png)
+
+doc/images/qfm_%_routed.png: $(BUILD)/qfm_%/6_final.odb scripts/layout_picture.tcl
+	LEVEL=qfm_$* BUILD_DIR=$(BUILD)/qfm_$* PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/qfm_$*/logs/picture.log 2>&1

@@ -88,3 +88,76 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# Power: the chip's bumps on M9, 50 um apart for each rail, with the VSS grid
+# staggered from the VDD grid by 25 um both ways and three rows of each rail
+# over the die. Each 16 um bump pad feeds the M9 strap of its rail under it
+# at three points, 6 um apart.
+[power]
+sources.VDD = [
+  ["M9", 16.24, 23.05], ["M9", 16.24, 29.05], ["M9", 16.24, 35.05],
+  ["M9", 66.24, 23.05], ["M9", 66.24, 29.05], ["M9", 66.24, 35.05],
+  ["M9", 116.24, 23.05], ["M9", 116.24, 29.05], ["M9", 116.24, 35.05],
+  ["M9", 166.24, 23.05], ["M9", 166.24, 29.05], ["M9", 166.24, 35.05],
+  ["M9", 216.24, 23.05], ["M9", 216.24, 29.05], ["M9", 216.24, 35.05],
+  ["M9", 266.24, 23.05], ["M9", 266.24, 29.05], ["M9", 266.24, 35.05],
+  ["M9", 316.24, 23.05], ["M9", 316.24, 29.05], ["M9", 316.24, 35.05],
+  ["M9", 366.24, 23.05], ["M9", 366.24, 29.05], ["M9", 366.24, 35.05],
+  ["M9", 416.24, 23.05], ["M9", 416.24, 29.05], ["M9", 416.24, 35.05],
+  ["M9", 466.24, 23.05], ["M9", 466.24, 29.05], ["M9", 466.24, 35.05],
+  ["M9", 516.24, 23.05], ["M9", 516.24, 29.05], ["M9", 516.24, 35.05],
+  ["M9", 16.24, 73.05], ["M9", 16.24, 79.05], ["M9", 16.24, 85.05],
+  ["M9", 66.24, 73.05], ["M9", 66.24, 79.05], ["M9", 66.24, 85.05],
+  ["M9", 116.24, 73.05], ["M9", 116.24, 79.05], ["M9", 116.24, 85.05],
+  ["M9", 166.24, 73.05], ["M9", 166.24, 79.05], ["M9", 166.24, 85.05],
+  ["M9", 216.24, 73.05], ["M9", 216.24, 79.05], ["M9", 216.24, 85.05],
+  ["M9", 266.24, 73.05], ["M9", 266.24, 79.05], ["M9", 266.24, 85.05],
+  ["M9", 316.24, 73.05], ["M9", 316.24, 79.05], ["M9", 316.24, 85.05],
+  ["M9", 366.24, 73.05], ["M9", 366.24, 79.05], ["M9", 366.24, 85.05],
+  ["M9", 416.24, 73.05], ["M9", 416.24, 79.05], ["M9", 416.24, 85.05],
+  ["M9", 466.24, 73.05], ["M9", 466.24, 79.05], ["M9", 466.24, 85.05],
+  ["M9", 516.24, 73.05], ["M9", 516.24, 79.05], ["M9", 516.24, 85.05],
+  ["M9", 16.24, 123.05], ["M9", 16.24, 129.05],
+  ["M9", 66.24, 123.05], ["M9", 66.24, 129.05],
+  ["M9", 116.24, 123.05], ["M9", 116.24, 129.05],
+  ["M9", 166.24, 123.05], ["M9", 166.24, 129.05],
+  ["M9", 216.24, 123.05], ["M9", 216.24, 129.05],
+  ["M9", 266.24, 123.05], ["M9", 266.24, 129.05],
+  ["M9", 316.24, 123.05], ["M9", 316.24, 129.05],
+  ["M9", 366.24, 123.05], ["M9", 366.24, 129.05],
+  ["M9", 416.24, 123.05], ["M9", 416.24, 129.05],
+  ["M9", 466.24, 123.05], ["M9", 466.24, 129.05],
+  ["M9", 516.24, 123.05], ["M9", 516.24, 129.05]
+]
+sources.VSS = [
+  ["M9", 38.04, 4.05], ["M9", 38.04, 10.05],
+  ["M9", 88.04, 4.05], ["M9", 88.04, 10.05],
+  ["M9", 138.04, 4.05], ["M9", 138.04, 10.05],
+  ["M9", 188.04, 4.05], ["M9", 188.04, 10.05],
+  ["M9", 238.04, 4.05], ["M9", 238.04, 10.05],
+  ["M9", 288.04, 4.05], ["M9", 288.04, 10.05],
+  ["M9", 338.04, 4.05], ["M9", 338.04, 10.05],
+  ["M9", 388.04, 4.05], ["M9", 388.04, 10.05],
+  ["M9", 438.04, 4.05], ["M9", 438.04, 10.05],
+  ["M9", 488.04, 4.05], ["M9", 488.04, 10.05],
+  ["M9", 38.04, 48.05], ["M9", 38.04, 54.05], ["M9", 38.04, 60.05],
+  ["M9", 88.04, 48.05], ["M9", 88.04, 54.05], ["M9", 88.04, 60.05],
+  ["M9", 138.04, 48.05], ["M9", 138.04, 54.05], ["M9", 138.04, 60.05],
+  ["M9", 188.04, 48.05], ["M9", 188.04, 54.05], ["M9", 188.04, 60.05],
+  ["M9", 238.04, 48.05], ["M9", 238.04, 54.05], ["M9", 238.04, 60.05],
+  ["M9", 288.04, 48.05], ["M9", 288.04, 54.05], ["M9", 288.04, 60.05],
+  ["M9", 338.04, 48.05], ["M9", 338.04, 54.05], ["M9", 338.04, 60.05],
+  ["M9", 388.04, 48.05], ["M9", 388.04, 54.05], ["M9", 388.04, 60.05],
+  ["M9", 438.04, 48.05], ["M9", 438.04, 54.05], ["M9", 438.04, 60.05],
+  ["M9", 488.04, 48.05], ["M9", 488.04, 54.05], ["M9", 488.04, 60.05],
+  ["M9", 38.04, 98.05], ["M9", 38.04, 104.05], ["M9", 38.04, 110.05],
+  ["M9", 88.04, 98.05], ["M9", 88.04, 104.05], ["M9", 88.04, 110.05],
+  ["M9", 138.04, 98.05], ["M9", 138.04, 104.05], ["M9", 138.04, 110.05],
+  ["M9", 188.04, 98.05], ["M9", 188.04, 104.05], ["M9", 188.04, 110.05],
+  ["M9", 238.04, 98.05], ["M9", 238.04, 104.05], ["M9", 238.04, 110.05],
+  ["M9", 288.04, 98.05], ["M9", 288.04, 104.05], ["M9", 288.04, 110.05],
+  ["M9", 338.04, 98.05], ["M9", 338.04, 104.05], ["M9", 338.04, 110.05],
+  ["M9", 388.04, 98.05], ["M9", 388.04, 104.05], ["M9", 388.04, 110.05],
+  ["M9", 438.04, 98.05], ["M9", 438.04, 104.05], ["M9", 438.04, 110.05],
+  ["M9", 488.04, 98.05], ["M9", 488.04, 104.05], ["M9", 488.04, 110.05]
+]
