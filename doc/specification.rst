@@ -749,7 +749,10 @@ buffer (47 to 54 ps at SS into 14 fF, 57 ps with the 5% derate) and about
 14 um of wire, so 620 ps (2.06 ns in shift).
 
 The top's port budgets are listed below. They count from the mean clock
-arrival at the registers.
+arrival at the registers. The scan ports keep the shift budget in func,
+because nothing samples ``scan_out`` in func and ``scan_in`` reaches only the
+SI pins, which func does not select. The chain ends of u_bank3 lie 550 um
+from the scan ports at the west end.
 
 ================================== ========= ==========================================
 Ports                              func      Budget holder
@@ -758,7 +761,8 @@ rast_*                             500 ps    rasterizer, north edge
 disp_*                             560 ps    dispatch, south edge
 exp_*                              680 ps    export path, east end
 ring_in_*, ring_out_*              2.0 ns    ring, west end, on ring_clk
-scan_*, scan_en, test_mode         500 ps    tester, west end (2.0 ns in shift)
+scan_*                             2.0 ns    tester, west end
+scan_en, test_mode                 500 ps    tester, west end (2.0 ns in shift)
 ================================== ========= ==========================================
 
 12.3 Set-conflict check
@@ -861,8 +865,19 @@ The outline is derived from the synthesized netlists by the plan's rules: 55%
 utilization in the bank and 52% in the merge partition, counting cells with
 scan, taps and macros over the core, channels of 10 um (at most 12 um), and a
 die four times as long as it is tall. ``make outline`` recomputes it. The
-figures below come from the netlists synthesized with EVQ_DEPTH 4 and are
-fixed at RTL freeze.
+figures below come from the netlists synthesized with EVQ_DEPTH 4, and are
+the fixed outline of the design.
+
+The RTL is frozen at the commit that starts the assertions at the first
+reset (84f769a). A later change to the RTL needs a reason from a report, a
+review or a failing test. ``make outline`` on the frozen RTL gives 95.688 by
+104.49 um for the bank, 106.002 by 104.49 um for the merge partition and a
+die of 530.28 by 132.57 um (70,300 um2), within 0.5% of the fixed outline
+in each direction. The implemented outline is the fixed one above. On it the
+frozen netlists place at 54.38% (bank) and 53.02% (merge partition) after
+scan stitching. The merge partition is 0.02 points outside the one point
+that the project's utilization check allows, and is listed as open. Moving
+to the frozen RTL's outline needs a new run of every level.
 
 =========== =================== =========== =============================
 Level       Width by height     Area        Utilization at placement
