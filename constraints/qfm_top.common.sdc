@@ -62,17 +62,15 @@ set_timing_derate -late  -cell_delay 1.10 $macros
 # Port budgets
 # -----------------------------------------------------------------------------
 # External delays are counted from the mean clock arrival. In shift every
-# port gets 2000 ps. In func the scan ports keep the shift budget, because
-# nothing outside samples scan_out in func and scan_in reaches only SI pins,
-# which func does not select. The chain ends of u_bank3 lie 550 um from the
-# scan ports at the west end.
+# port gets 2000 ps. In func the scan ports of the core chains get 500 ps,
+# as the tightest core interface, and the ring chain gets the ring budget.
 #
 #   interface   clock     func (ps)  inputs                      outputs
 #   rasterizer  clk         500      rast_valid, rast_quad       rast_ready
 #   dispatch    clk         560      disp_ready                  disp_valid, disp_quad
 #   export      clk         680      exp_req_*                   exp_req_ready, exp_rsp_*
 #   ring        ring_clk   2000      ring_in_*, ring_out_ready   ring_in_ready, ring_out_*
-#   core scan   clk        2000      scan_in[21:0]               scan_out[21:0]
+#   core scan   clk         500      scan_in[21:0]               scan_out[21:0]
 #   ring scan   ring_clk   2000      scan_in[22]                 scan_out[22]
 #   resets      both         -       rst_n, ring_rst_n           (2000 ps in shift only)
 #   test        both        500      scan_en, test_mode          (flow only)
@@ -89,7 +87,7 @@ set interfaces [list \
     clk       560  {disp_ready}                                 {disp_valid disp_quad*} \
     clk       680  {exp_req_valid exp_req_tag*}                 {exp_req_ready exp_rsp_valid exp_rsp_owner*} \
     ring_clk  2000 {ring_in_valid ring_in_data* ring_out_ready} {ring_in_ready ring_out_valid ring_out_data*} \
-    clk       2000 $core_scan_in                                $core_scan_out \
+    clk       500  $core_scan_in                                $core_scan_out \
     ring_clk  2000 {scan_in[22]}                                {scan_out[22]} \
 ]
 

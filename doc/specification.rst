@@ -749,10 +749,7 @@ buffer (47 to 54 ps at SS into 14 fF, 57 ps with the 5% derate) and about
 14 um of wire, so 620 ps (2.06 ns in shift).
 
 The top's port budgets are listed below. They count from the mean clock
-arrival at the registers. The scan ports keep the shift budget in func,
-because nothing samples ``scan_out`` in func and ``scan_in`` reaches only the
-SI pins, which func does not select. The chain ends of u_bank3 lie 550 um
-from the scan ports at the west end.
+arrival at the registers.
 
 ================================== ========= ==========================================
 Ports                              func      Budget holder
@@ -761,8 +758,7 @@ rast_*                             500 ps    rasterizer, north edge
 disp_*                             560 ps    dispatch, south edge
 exp_*                              680 ps    export path, east end
 ring_in_*, ring_out_*              2.0 ns    ring, west end, on ring_clk
-scan_*                             2.0 ns    tester, west end
-scan_en, test_mode                 500 ps    tester, west end (2.0 ns in shift)
+scan_*, scan_en, test_mode         500 ps    tester, west end (2.0 ns in shift)
 ================================== ========= ==========================================
 
 12.3 Set-conflict check

@@ -20,3 +20,7 @@ route_final,qfm_merge,4_1_cts,0.0,0.0,16.0,not run,not run,6995.1
 route_final,qfm_merge,5_1_groute,0.0,0.0,14.8,0,not run,7011.0
 route_final,qfm_merge,5_2_route,0.0,0.0,14.3,not run,0,7011.0
 route_final,qfm_merge,6_final,0.0,0.0,14.3,not run,0,7011.0
+signoff_partitions round1,qfm_bank,6_final (electrical slew 73 pins; parasitics 356 nets),0.0,0.0,5.0,0,0,5872.1
+signoff_partitions round2,qfm_bank,6_final (electrical slew 13 pins at 323 ps),0.0,0.0,7.1,0,0,5924.5
+signoff_partitions final,qfm_bank,6_final,0.0,0.0,7.1,0,0,5924.5
+signoff_partitions final,qfm_merge,6_final (gatesim from random start),0.0,0.0,4.8,0,0,7173.7

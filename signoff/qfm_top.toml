@@ -24,16 +24,7 @@ sdc  = ["constraints/qfm_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/qfm_top.shift.sdc"]
 
-# Scan ports in func: nothing samples scan_out, and scan_in reaches only SI
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# Ports that the locked budgets leave open: test and reset pins in func
+# Ports that the locked budgets leave open: scan, test and reset pins in func
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
