@@ -24,3 +24,7 @@ signoff_partitions round1,qfm_bank,6_final (electrical slew 73 pins; parasitics 
 signoff_partitions round2,qfm_bank,6_final (electrical slew 13 pins at 323 ps),0.0,0.0,7.1,0,0,5924.5
 signoff_partitions final,qfm_bank,6_final,0.0,0.0,7.1,0,0,5924.5
 signoff_partitions final,qfm_merge,6_final (gatesim from random start),0.0,0.0,4.8,0,0,7173.7
+route_top first,qfm_top,6_final (ir 4.06%; 2 shorts),-94.3,-1583.3,4.1,0,2,53065.9
+route_top second,qfm_top,6_final (ir 4.06%; 1 short; V6 spacing),-81.8,-161.1,7.6,0,2,53061.2
+signoff_partitions frozen,qfm_bank,6_final,0.0,0.0,7.2,0,0,5897.7
+signoff_partitions frozen,qfm_merge,6_final,0.0,0.0,3.9,0,0,7186.2

@@ -14,14 +14,14 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 The design has had its first full pass: every level is routed to GDS and
 run through every check of `signoff` in both modes. The RTL is frozen at
-commit 84f769a. Figures below come from the runs of commit COMMIT_FIGS
+commit 84f769a. Figures below come from the runs of commit 7589465
 (partitions at 84f769a with the same flow), named in the table.
 
 | Level | Verdict | Setup, func SS | Hold, FF | Cells placed |
 |---|---|---|---|---|
 | qfm_bank | SIGNOFF PASS | +23.7 ps | +7.2 ps | 25,775 (21,932 synthesized) |
-| qfm_merge | MERGE_VERDICT | MERGE_SETUP | MERGE_HOLD | MERGE_CELLS |
-| qfm_top | TOP_VERDICT | TOP_SETUP | TOP_HOLD | TOP_CELLS |
+| qfm_merge | SIGNOFF PASS | +21.9 ps | +3.9 ps | 37,034 (24,049 synthesized) |
+| qfm_top | SIGNOFF FAIL | +39.0 ps (-81.8 ps on two scan outputs) | +7.6 ps | 9,078 (3,661 synthesized) |
 
 The design is not signed off. Closed:
 
@@ -47,7 +47,27 @@ The design is not signed off. Closed:
 
 Open:
 
-OPEN_LIST
+- The top fails `signoff` on slack, electrical, routing, lvs, ir and drc,
+  and each miss stands in `signoff/pending` with its figure and cause:
+  - setup in func on u_bank3's scan chain ends to `scan_out[18]`, -81.8 ps,
+    over 550 um of wire to the west end against the 500 ps budget;
+  - slew on 9 long-wire buffers in the channels, worst 421.9 ps (320 ps);
+  - one M6 short between two candidate bus nets at u_bank0's edge, left by
+    the router, which lvs sees too;
+  - static IR drop of 4.06% (VDD) and 3.56% (VSS) against 1.5%: the top's
+    M7 to M9 mesh is too sparse for the 151.5 mW of the strip, and no grid
+    change has been tried;
+  - 18,837 V6 spacing markers in the top grid's via arrays from the M2
+    rails to the M7 straps, which have no cut pitch.
+- The merge partition places at 53.02% after scan stitching, 0.02 points
+  outside the project's one-point band around 52%. The outline is the one
+  fixed before RTL freeze; the frozen RTL's own outline is 0.5% smaller.
+- The bank's clock slew at TT is 59.98 ps against 60 ps.
+- Known weakness W2 of the review table: with the age evictor on and
+  sustained input to one bank, a 4-bit age stamp can alias. Issue case 3 of
+  the second review (a requester that breaks the shared-reset rule of the
+  export port) has no block-side guard.
+- No ECO has been run; the late change to the merge partition is not taken.
 
 ## Targets and results
 
@@ -59,21 +79,21 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.25 ns | bank +23.7 ps, merge MERGE_SETUP, top TOP_SETUP | `signoff` slack |
-| Ring clock | 5.0 ns | TOP_RING | top `signoff` slack |
-| Hold | 0 | bank +7.2 ps, merge MERGE_HOLD, top TOP_HOLD at FF | `signoff` slack |
-| Flat timing | 0 | FLAT_RESULT | `make flat-timing` |
+| Core clock | 1.25 ns | bank +23.7 ps, merge +21.9 ps, top +39.0 ps (-81.8 ps on two scan outputs) | `signoff` slack |
+| Ring clock | 5.0 ns | within the top's setup slack above | top `signoff` slack |
+| Hold | 0 | bank +7.2 ps, merge +3.9 ps, top +7.6 ps at FF | `signoff` slack |
+| Flat timing | 0 | func SS setup -79.0 ps (the scan output path above), hold +16.1 ps at SS and +3.9 ps at FF; shift SHIFT_FLAT | `make flat-timing` |
 | Input rate | at least 99% | 100.00% | bench run `workload` |
 | Owner lookup | at most 6 cycles | 5 cycles | bench run `workload` |
-| Cells, whole block | about 114,000 | ALL_CELLS | `signoff` placement |
-| SLVT share | at most 25% | SLVT_RESULT | `make targets` |
+| Cells, whole block | about 114,000 | 115,438 synthesized (4 x 21,932 + 24,049 + 3,661), 149,212 placed with fill and repair | `signoff` placement |
+| SLVT share | at most 25% | bank 15.34%, merge 2.82%, top 13.43% | `make targets` |
 | Utilization after scan | 55% bank, 52% merge | 54.38%, 53.02% (merge outside the 1-point band) | `make targets` |
 | Die aspect | 4.00 | 532.44 by 133.11 um, 4.000 | top `signoff` goals |
-| Channels | at most 12 um | CHANNELS | `make targets` |
+| Channels | at most 12 um | 10.02 um widest | `make targets` |
 | Routing layers | M6 partitions, M7 top, M8 and M9 power | as planned | `signoff` routing |
-| Clock skew, insertion | 100 ps; 350 ps partition, 600 ps top | SKEW_RESULT | `make targets` |
-| Static IR drop | 1.5% per level, 3% in sum | bank 1.21%, merge MERGE_IR, top TOP_IR | `signoff` ir, `make targets` |
-| DRC, LVS | clean | DRC_RESULT | `signoff` drc, lvs |
+| Clock skew, insertion | 100 ps; 350 ps partition, 600 ps top | skew 54.8, 47.3 and 75.5 ps (top flat over the block); insertion 247.3, 249.3 and 461.1 ps | `make targets` |
+| Static IR drop | 1.5% per level, 3% in sum | bank 1.21%, merge 0.63%, top 4.06%; sum 5.27% (fails) | `signoff` ir, `make targets` |
+| DRC, LVS | clean | partitions clean; top 18,837 V6 spacing markers in the grid vias and one M6 short | `signoff` drc, lvs |
 
 ## Use
 
