@@ -32,9 +32,10 @@ The design is not signed off. Closed:
   of branches) and mutants pass at every level. Every survivor is listed in
   `doc/design_review.rst` with the check that now catches it or the reason
   that no port shows it.
-- Scan shift simulation (`make scan-shift`): every chain returns its pattern,
-  and the bench checks the scan enable protocol, seen failing once
-  (`make scan-protocol-selftest`).
+- Scan shift simulation (`make scan-shift`): every chain returns its pattern
+  on the placed databases before the RTL freeze, and the bench checks the
+  scan enable protocol, seen failing once (`make scan-protocol-selftest`).
+  It has not been run on the final databases.
 - Both partitions to GDS with their own clock trees; the bank passes every
   check of `signoff`.
 - The top's clock trees, routing to M7, fill and GDS with the partitions
@@ -42,8 +43,10 @@ The design is not signed off. Closed:
 - Own checks of the targets that `signoff` does not judge (`make targets`,
   each seen failing on a bad input with `make targets-selftest`) and flat
   timing across the levels (`make flat-timing`).
-- `make signoff` rebuilds every level from a clean checkout and runs the
-  command and the own checks; `make handoff` collects the views.
+- `make signoff` (every level from a clean checkout to GDS, the command, the
+  scan shift, the own checks and flat timing) and `make handoff` (the
+  views) exist. Neither has run whole yet: their parts were run one by one
+  for the figures here.
 
 Open:
 
@@ -82,7 +85,7 @@ estimates.
 | Core clock | 1.25 ns | bank +23.7 ps, merge +21.9 ps, top +39.0 ps (-81.8 ps on two scan outputs) | `signoff` slack |
 | Ring clock | 5.0 ns | within the top's setup slack above | top `signoff` slack |
 | Hold | 0 | bank +7.2 ps, merge +3.9 ps, top +7.6 ps at FF | `signoff` slack |
-| Flat timing | 0 | func SS setup -79.0 ps (the scan output path above), hold +16.1 ps at SS and +3.9 ps at FF; shift SHIFT_FLAT | `make flat-timing` |
+| Flat timing | 0 | func SS setup -79.0 ps (the scan output path above), hold +16.1 ps at SS and +3.9 ps at FF; shift setup +1.030 ns and hold +3.9 ps at FF | `make flat-timing` on the runs of 7589465 |
 | Input rate | at least 99% | 100.00% | bench run `workload` |
 | Owner lookup | at most 6 cycles | 5 cycles | bench run `workload` |
 | Cells, whole block | about 114,000 | 115,438 synthesized (4 x 21,932 + 24,049 + 3,661), 149,212 placed with fill and repair | `signoff` placement |
