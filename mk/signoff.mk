@@ -46,7 +46,7 @@ signoff:
 	for level in qfm_bank qfm_merge qfm_top; do \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -1); \
 	  echo "$$level: $${verdict:-no verdict}"; \
-	  test "$$verdict" = "SIGNOFF PASS" || status=1; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
 
