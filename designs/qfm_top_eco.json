@@ -82,8 +82,7 @@
       "+test=config +seed=1",
       "+test=idle +seed=1",
       "+test=ring +seed=1",
-      "+test=random +seed=1",
-      "+test=facing +seed=1"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -973,11 +973,57 @@ in bit order, over its span.
 
 The rails are VDD and VSS. Each partition has M1 and M2 followpins and
 vertical M5 and horizontal M6 straps on a 5.4 um pitch, with its supply pins
-on M6. The top adds vertical M7 straps of 0.544 um on a 10.8 um pitch joined
-to the partitions' M6 straps, and M8 and M9 straps of 1.6 um. The chip's bumps
-are modelled as feed points on M9 on a 50 um pitch for each rail. Static IR
-drop is limited to 3% in total, shared as 1.5% at the top and 1.5% in each
-partition, at 4 mW for each single-port and 3 mW for each two-clock macro.
+on its M6 straps (0.288 um, one VSS and VDD pair 0.384 um apart in every
+pitch). The top's grid is built on top of them and carries no signal on M8
+and M9. Its straps are listed below.
+
+======= ========== ======== ================ ====================================
+Layer   Direction  Width    Pitch per rail   Extent
+======= ========== ======== ================ ====================================
+M1, M2  horizontal 0.018    0.54 (rows)      followpins of the bands and channels
+M7      vertical   0.544    10.8             bands and channels
+M7      vertical   0.544    5.4              over each partition, one VSS and VDD
+                                             pair straddling its centre
+M8      horizontal 1.7      5.4              whole core, gap over each partition
+                                             pin pair
+M9      vertical   2.0      6.0              whole core, the supply pins
+======= ========== ======== ================ ====================================
+
+The strap sizes follow from the layers' rules. Long straps on M8 and M9 need
+1.0 um of spacing, and neither layer takes a strap wider than 2.0 um. M9
+therefore carries 2.0 um straps at 3.0 um, which fill two thirds of the
+layer. M8 keeps the partitions' 5.4 um pitch, so that each pitch holds
+two 1.7 um straps and two 1.0 um gaps (63% of the layer). Each gap lies over
+one VSS and VDD pin pair of the partitions, so that both rails reach their
+pins through M7 runs of about 0.3 um. M7 over the partitions follows their
+M6 pitch, which doubles the M6 to M7 via arrays to about 320 per rail and
+bank. The top routes almost no signal on M7 over the partitions. In the bands
+and channels, where it routes its signals, M7 keeps a 10.8 um pitch.
+
+The static IR analysis draws the whole current of a partition through one
+point of each supply pin, the point nearest the partition's centre. A bank
+draws about 34 mW, about 48 mA per rail, and all of it converges on that column.
+One VSS and VDD pair of M7 straps therefore straddles the centre of each
+partition, 0.308 um either side of it. Both the M7 offsets and the M8 offset
+are derived from the partitions' masters and placement when the grid is
+built.
+
+Every via array of the grid has a cut pitch (0.078 um from V2 to V7, 0.114
+um on V8), which keeps the cuts at the deck's spacing of 45 and 57 nm. The
+partition grids keep one row (0.27 um) clear at the partitions' north and
+south edges, so that the first band rows get their vias to M7.
+
+The chip's bump pads are modelled as feed points on M9. The pads are 16 um
+squares, 50 um apart for each rail, with the VSS lattice offset from the VDD
+lattice by 25 um both ways and centred on the die. Each pad feeds every M9
+strap of its rail that lies wholly under it, at the pad's centre and 6 um
+above and below it. The feed points stand in the sign-off configuration of
+the top and must be derived again when the outline or the M9 pitch changes.
+
+Static IR drop is limited to 3% per rail in total, shared as 1.5% at the top
+and 1.5% in each partition, at 4 mW for each single-port and 3 mW for each
+two-clock macro. The measured drops, per layer and in sum with each partition, are in the
+record of the top power grid in runs/, each with the run that made it.
 
 14.5 Routing layers
 -------------------

@@ -44,15 +44,16 @@ $(eval $(call eco_stage,eco_3_route,eco_3_route.odb,route.tcl,$(ECO_MERGE)/eco_2
 $(eval $(call eco_stage,eco_4_timing,eco_4_repair_place.odb,repair.tcl,\
   $(ECO_MERGE)/eco_3_route.odb $(ECO_FLOW)/cones.tcl $(ECO_FLOW)/extract.tcl))
 $(eval $(call eco_stage,eco_4_repair,eco_4_repair.odb,route.tcl,$(ECO_MERGE)/eco_4_repair_place.odb))
+$(eval $(call eco_stage,eco_5_mend,eco_5_mend.odb,mend.tcl,$(ECO_MERGE)/eco_4_repair.odb))
 
 # The frozen finish stage fills, streams and extracts the ECO database as it
 # does the frozen one, from 5_2_route.odb in its own folder.
-$(ECO_MERGE)/6_final.inputs: $(ECO_MERGE)/eco_4_repair.odb $(ECO_PNR)/finish.tcl $(ECO_SETTINGS) pnr-force
+$(ECO_MERGE)/6_final.inputs: $(ECO_MERGE)/eco_5_mend.odb $(ECO_PNR)/finish.tcl $(ECO_SETTINGS) pnr-force
 	$(pnr_hash)
 
 $(ECO_MERGE)/6_final.odb: $(ECO_MERGE)/6_final.inputs
 	@echo "eco qfm_merge 6_final"
-	@ln -sfn eco_4_repair.odb $(ECO_MERGE)/5_2_route.odb
+	@ln -sfn eco_5_mend.odb $(ECO_MERGE)/5_2_route.odb
 	@$(ECO_LEVEL) $(ECO_OPENROAD) $(ECO_PNR)/finish.tcl \
 	  > $(ECO_MERGE)/logs/6_final.log 2>&1 || { tail -25 $(ECO_MERGE)/logs/6_final.log; exit 1; }
 

@@ -3,9 +3,9 @@
    eco_merge.rst : physical ECO of the merge partition, facing rule
    ===========================================================================
 
-===================================
+====================================
 Merge partition ECO: the facing rule
-===================================
+====================================
 
 1. Run
 ======
@@ -17,9 +17,9 @@ The frozen ``6_final.odb`` was only read. Every stage wrote a database of its
 own in ``build/eco/qfm_merge``, and the frozen finish and view scripts then
 filled, streamed, extracted and wrote the views of the ECO database.
 ``make eco-top-gds`` streamed the frozen top's DEF again with the ECO
-partition's GDS. ``signoff`` then ran ``signoff/qfm_merge_eco.toml`` and
-``signoff/qfm_top_eco.toml`` on that build. The figures below come from
-these runs, named in each table.
+partition's GDS. ``signoff`` then ran ``signoff/qfm_merge_eco.toml`` on that build, and
+``signoff/qfm_top_eco.toml`` in part. The figures below come from
+these runs, named in each section.
 
 2. Patch
 ========
@@ -74,7 +74,7 @@ figures, over the standard cells alone (``placed_cells`` of the ECO run less
 the added and plus the removed cells), and must stay below 3%.
 
 The count is given below, from the patch stage and the frozen check of run
-``so_2``.
+``so_4``.
 
 =================== ========
 Item                Cells
@@ -97,7 +97,12 @@ and the AND2 0.69 um from their starting points.
 
 The five touched nets (the two new nets, the frozen D net, which now drives
 the AND2, and the two facing bits' register outputs) were routed globally
-alone (72 um) and then in detail (66 um, 66 vias, no violation).
+alone (72 um). In the detailed route, 967 signal nets with a shape in the
+touched nets' global route boxes were left to the router, and every other
+routed net was held as fixed shapes. The router finished with no violation
+and changed 27 of those neighbours, so 32 nets were written back
+(``reports/eco_3_route_rerouted.txt``). The detailed route took 6 minutes
+and 8.6 GB.
 
 5. Timing
 =========
@@ -109,17 +114,33 @@ extraction, are listed below. They meet the frozen flow's repair margins
 ======================== ===========
 Check                    Worst slack
 ======================== ===========
-Setup, slow corner       415.1 ps
-Hold, slow corner        119.9 ps
-Hold, fast corner        48.0 ps
+Setup, slow corner       414.3 ps
+Hold, slow corner        120.1 ps
+Hold, fast corner        48.4 ps
 ======================== ===========
 
 Sign-off timing of the partition before and after the ECO is listed below,
 from the frozen partition's run of the previous full pass and from run
-``so_2``.
+``so_4``.
 
-Run ``so_2`` and ``so_3`` passed slack in both modes at every corner; the
-table of figures was not written before the session's work stopped.
+========================= ============ ============
+Figure                    Frozen       ECO
+========================= ============ ============
+Setup, func, SS           +21.9 ps     +21.9 ps
+Hold, func, SS            +13.1 ps     +13.1 ps
+Setup, func, FF           +215.7 ps    +215.7 ps
+Hold, func, FF            +3.9 ps      +3.9 ps
+Setup, shift, SS          +3084.4 ps   +3084.4 ps
+Hold, shift, FF           +3.9 ps      +3.9 ps
+Clock skew                46.4 ps      46.6 ps
+Power (workload, TT)      13.60 mW     13.60 mW
+Wire length               252,417 um   252,455 um
+Router markers            0            6
+DRC markers               0            1
+========================= ============ ============
+
+The merge decision path is not the worst path at any corner, so the worst
+slacks are the frozen ones.
 
 6. Route trouble
 ================
@@ -137,6 +158,13 @@ stage.
   touched nets alone: 1 minute and 3.2 GB. Those routes are written back
   with the wire encoder into a fresh copy of the placed database, whose
   frozen wires were never touched.
+- With every other net held, the first ECO database passed the router but
+  failed sign-off's routing check with 5 markers on M3
+  (``Lef58EolKeepOut/M3: eco_net_1_Y and net1531 at 59.697 60.014 um``,
+  ``Corner Spacing/M3: _01284_ and u_compare.sequence_near``), because the
+  router checks those rules only between wires that it routes. The nets
+  that cross a box of the touched nets' global route on its layer are now
+  left to the router, which mends them where it must.
 - With the frozen nets special, the router stopped on their old guides
   (``[ERROR DRT-0218] Guide is not connected to design for net ...``). Their
   guides are cleared in the scratch session.
@@ -146,7 +174,9 @@ stage.
   catalog. The scratch session clears the catalog, and the router builds it
   afresh.
 
-The incremental mode of the global router found no net to route
+The DEF that carries the routes back held points with an explicit
+extension (``M2 ( 60129 56583 0 ) ( 60237 * )``), which the encoder now
+writes too. The incremental mode of the global router found no net to route
 (``[INFO GRT-0009] rerouting 0 nets.``), since the patch was made in an
 earlier session. The touched nets are now named to the router with
 ``grt::add_net_to_route``.
@@ -159,28 +189,92 @@ Extraction now runs in a session of its own.
 7. Sign-off
 ===========
 
-Run ``so_3`` of ``signoff/qfm_merge_eco.toml`` on the first pass's merge
-database:
+Runs ``so_1`` and ``so_2`` were ended by the kernel's out-of-memory killer
+while the closure runs of the other levels shared the machine. Run ``so_3``
+(``-j 2``), on the database whose touched nets had been routed against every
+other net held, failed routing with five M3 markers at the new nets
+(``Lef58EolKeepOut/M3: eco_net_1_Y and net1531``, ``Corner Spacing/M3:
+_01284_ and u_compare.sequence_near``) and record, and passed the other 28
+checks. That decided the neighbours of section 4. The verdicts below come
+from run ``so_4`` (``signoff run signoff/qfm_merge_eco.toml -D build=...
+-j 4 --record``) on the present database.
 
-.. code-block:: text
+======================= ======== =============================================
+Checks                  Verdict  Note
+======================= ======== =============================================
+lock, design, size      pass
+bench, coverage         pass     15 runs, input rate 100%, owner latency 5
+mutants, gatesim, rtl   pass
+equiv, structure        pass     ECO netlist equal to the patched synthesis
+crossings               pass
+frozen                  pass     ports, pins, pin order, outline, placement,
+                                 clock tree: 0 changes
+placement, macros, grid pass
+power, ir               pass     IR drop 0.63%
+lvs, corners            pass
+parasitics, slack       pass
+clocks, electrical      pass
+sdc, constrained        pass
+exceptions, goals       pass     eco_instance_share 0.0054 (at most 3)
+routing                 fail     6 corner spacing markers
+drc                     fail     1 marker, M3.S.6 at (52.80, 64.70)
+antenna, rebuilt,       n/a
+levels, faults, record
+======================= ======== =============================================
 
-   PASS  frozen       6 of 6 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  goals        1 of 1 items passed
-   FAIL  routing      5 of 8 items passed
-        fail rules/Corner_Spacing/M3: 1 (_01284_ and u_compare.sequence_near)
-        fail rules/Lef58EolKeepOut/M3: 3 (eco_net_1_Y and net1531)
-        fail rules/Lef58SpacingEndOfLine/M3: 1 (eco_net_1_Y and net1531)
-   ERROR record       0 of 1 items passed
-   SIGNOFF FAIL qfm_merge_eco (not signed off): 28 passed; failed: routing, record
+The verdict is ``SIGNOFF FAIL qfm_merge_eco (not signed off): 27 passed;
+failed: routing, drc``. The frozen check's figures are cells_added 2,
+cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 32. The
+run wrote the ECO's figures to runs/signoff.csv of the copy it ran in.
 
-The five M3 markers lie at the new cells' nets, where the route of the
-touched nets alone met the frozen wires held as special shapes. They are
-the next work, with the ECO's figures in runs/signoff.csv. The top with the
-ECO partition has no finished run.
+All six router markers are corner spacing, five on M3 and one on M4, and
+each lies between a net that the router changed and a net that it held
+(``Corner Spacing/M3: _04657_ and net1416 at 52.803 64.703 um``,
+``Corner Spacing/M4: clknet_1_1__leaf_u_arbiter.gated_clock and
+eco_net_1_Y at 59.449 59.892 um``). The DRC marker is the first of them.
+The router does not apply the corner rule against special wires, so leaving
+more neighbours to it moved the markers outward rather than removing them.
+The next step is one ordinary detailed route on the ECO database with every
+net routable, which needs about 13 GB and reworks the neighbours (section
+6), or a route stage that holds the frozen wires by another means. Neither
+has been run.
 
-8. Not run
+8. Top with the ECO partition
+=============================
+
+Flat timing over the frozen top, the frozen bank and the ECO merge
+partition (run ``flat``: the flat-timing target with the ECO runs as its
+levels) gives the figures below, next to the frozen pass's own flat run.
+They are equal at every mode and corner, so the ECO moves no path across the
+levels. The func SS setup miss is the frozen top's (``rst_n`` into
+``u_reset.u_core_sync.sync_first``).
+
+============== ============ ============ ============ ============
+Mode, corner   Setup frozen Setup ECO    Hold frozen  Hold ECO
+============== ============ ============ ============ ============
+func, SS       -79.0 ps     -79.0 ps     +16.1 ps     +16.1 ps
+func, FF       +142.2 ps    +142.2 ps    +3.9 ps      +3.9 ps
+shift, SS      +1030.0 ps   +1030.0 ps   +16.1 ps     +16.1 ps
+shift, FF      +1141.0 ps   +1141.0 ps   +3.9 ps      +3.9 ps
+============== ============ ============ ============ ============
+
+Every session of that run also failed its staleness check
+(``.../qfm_merge_eco/report.json names no database``), because the ECO run
+was made with ``-D build`` set to a folder outside the project, and the
+sign-off report then lists no database among its inputs. With the default
+``build`` folder, as ``make eco-signoff`` runs it, the database is listed.
+
+The partial top run ``so_top1`` passed lock, size, structure, placement and
+macros. levels failed (``qfm_merge: no run of its own has judged this
+GDS``), because the ECO partition's own run failed, and goals could not
+judge the bench figures that the partial run did not measure. Its frozen
+check stopped (``frozen.start is the final layout itself``), because the
+top's final database is the frozen one, and design failed on a 13th bench
+run that the configuration added. Both were corrected afterwards, the start
+now being the frozen top's DEF and the bench list the frozen one, and have
+not been run again.
+
+9. Not run
 ==========
 
 The repair branch of the repair stage (sizing and buffering of the touched
@@ -188,3 +282,10 @@ cone with the rest held by dont_touch) was not needed and has not run. The
 final check of the patch stage (FLW-0205) has not been seen to fail on a bad
 input. The ECO ran on the frozen database of the previous full pass, not on
 the closure pass at the new outline.
+
+The top was signed off with the ECO partition only in part (run
+``so_top1``, section 8). Flat timing of the ECO used the frozen top's
+sign-off run of the previous pass, whose netlist and parasitics are those of
+the frozen top database (run ``flat``). The top's full ECO run, and with it
+its DRC, LVS, IR drop and timing with the ECO partition's views, has not
+been made.

@@ -180,5 +180,13 @@ u_bank3, down from -81.8 ps. Every other slack item passes, with setup
 - The repair stage has not yet finished a route of changed nets. Its
   legalizer moved 791 cells for 13 buffers in the test above, which makes
   such a repair nearly a full reroute.
-- The pending rows of the routing, lvs and electrical misses are left in
-  place for the integration of this change.
+- ``repair_design`` sizes its buffering by the straight-line estimate, so it
+  does not see the detour that made a pin slow. The log of the closure run
+  on the new outline shows this: the stage found 3 pins above 288 ps, worst
+  ``wire6079/A`` at 350.1 ps, reported 3 slew violations and added no cell.
+  These pins are links of u_bank2's scan output chain that placement
+  buffered in the channels on both sides of u_merge (212.9 um routed against
+  134.3 um of half perimeter). The band repeaters leave such links alone
+  because of the func scan budget, which the held ``scan_out`` no longer
+  needs. Neither a route-aware insertion in the repair stage nor band
+  repeaters on those links has been tried.

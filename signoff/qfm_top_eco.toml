@@ -165,8 +165,9 @@ sources.VSS = [
 # -----------------------------------------------------------------------------
 
 # The top takes the ECO without a change of its own, so every kind of
-# comparison holds against the frozen top database.
+# comparison holds against the frozen top. The final layout is the frozen
+# database itself, so the start is the DEF that its finish stage wrote.
 [frozen]
-start  = "$build/qfm_top/6_final.odb"
+start  = "$build/qfm_top/stream/6_final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the ECO changes the merge partition alone, and the top's database is not rebuilt"

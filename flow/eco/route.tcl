@@ -71,34 +71,96 @@ utl::info FLW 223 "[llength $nets] touched nets routed globally"
 # router keeps it as a fixed shape and routes the touched nets alone. The
 # session's database is only a scratch copy: its routes are written to the
 # stage database below, which keeps the frozen wires as they were.
+#
+# The router checks end-of-line and corner rules only between wires that it
+# routes, so signal nets with a shape on a layer and in a box of a touched
+# net's global route stay ordinary nets that it may mend. Clock nets are
+# always held.
+set regions {}
+foreach net $nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend regions [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set bound [list [tcl::mathfunc::min {*}[lmap r $regions {lindex $r 1}]] [tcl::mathfunc::min {*}[lmap r $regions {lindex $r 2}]] \
+                [tcl::mathfunc::max {*}[lmap r $regions {lindex $r 3}]] [tcl::mathfunc::max {*}[lmap r $regions {lindex $r 4}]]]
+
+proc overlaps {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other u0 v0 u1 v1
+  return [expr {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1}]
+}
+
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
-set held 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || $net in $nets} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
+
+# Shapes of a wire as boxes, with the via or layer of each
+proc wire_shapes {wire} {
+  global path_iterator path path_shape
+  set shapes {}
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $special $via $x $y NONE
+        lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
+    }
+  }
+  return $shapes
+}
+
+set held 0
+set neighbours {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || $net in $nets} {
+    continue
+  }
+  set shapes [wire_shapes $wire]
+  if {[$net getSigType] ne "CLOCK"} {
+    set near 0
+    foreach shape $shapes {
+      set box [lrange $shape end-3 end]
+      if {[overlaps $box $bound]} {
+        foreach region $regions {
+          if {([lindex $shape 0] eq "via" || [lindex $shape 1] eq [lindex $region 0])
+              && [overlaps $box [lrange $region 1 end]]} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend neighbours $net
+      set frozen_shapes($net) $shapes
+      continue
+    }
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      lassign $shape kind layer x0 y0 x1 y1
+      odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
     }
   }
   $net clearGuides
   $net setSpecial
   incr held
 }
-utl::info FLW 227 "$held routed nets held as fixed shapes"
+utl::info FLW 227 "$held routed nets held as fixed shapes, [llength $neighbours] neighbours left to the router"
 
 # The frozen pin access points and those of the new cells (none yet) do not
 # form one catalog, and the router crashes writing them back. The catalog is
@@ -139,6 +201,20 @@ set unrouted [lmap net $nets {expr {[$net getWire] eq "NULL" ? [$net getName] : 
 if {[llength $unrouted] > 0} {
   utl::error FLW 225 "[llength $unrouted] touched nets have no wire: [lrange $unrouted 0 4]"
 }
+
+# Neighbours whose wire the router changed are written back with the
+# touched nets, and count as rerouted.
+set rerouted {}
+foreach net $neighbours {
+  if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $frozen_shapes($net)} {
+    lappend rerouted [$net getName]
+  }
+}
+utl::info FLW 233 "[llength $rerouted] neighbours rerouted: [lrange $rerouted 0 9]"
+lappend names {*}$rerouted
+set stream [open [file join $reports ${stage}_rerouted.txt] w]
+puts $stream [join [lsort $names] \n]
+close $stream
 
 # -----------------------------------------------------------------------------
 # Routes into the stage database
@@ -191,13 +267,14 @@ foreach name $names {
       set token [lindex $tokens $position]
       if {$token eq "("} {
         set point [lrange $tokens $position+1 [lsearch -start $position $tokens ")"]-1]
-        if {[llength $point] != 2} {
-          utl::error FLW 229 "point with an extension in the route of $name: $element"
-        }
-        lassign $point px py
+        lassign $point px py extension
         set x [expr {$px eq "*" ? $x : $px}]
         set y [expr {$py eq "*" ? $y : $py}]
-        $encoder addPoint $x $y
+        if {[llength $point] == 3} {
+          $encoder addPoint $x $y $extension
+        } else {
+          $encoder addPoint $x $y
+        }
         set position [expr {[lsearch -start $position $tokens ")"] + 1}]
       } elseif {$token eq "RECT"} {
         lassign [lrange $tokens $position+2 $position+5] x1 y1 x2 y2

@@ -144,14 +144,6 @@ proc level_route {} {
 set eco_slew_limit      320.0
 set eco_slew_margin     10
 
-# The finish stage reads the repaired database in place of the routed one.
-if {[info exists ::env(STAGE)] && $::env(STAGE) eq "6_final"} {
-  rename load_stage routed_load_stage
-  proc load_stage {odb} {
-    routed_load_stage [string map {5_2_route.odb 5_3_eco.odb} $odb]
-  }
-}
-
 # -----------------------------------------------------------------------------
 # Fill and partition layouts
 # -----------------------------------------------------------------------------

@@ -535,9 +535,35 @@ proc path_point {points distance} {
   }
 }
 
-# Every partition-to-partition net with a partition between its pins. Scan
-# links that placement buffered in two channels are left alone, since the
-# band detour costs more than their 500 ps port budget leaves.
+# Partition scan output that drives a pin through a run of top buffers, or
+# nothing. The run is followed back from the driving pin.
+proc scan_output_source {driver} {
+  for {set step 0} {$step < 64} {incr step} {
+    set inst [$driver getInst]
+    if {[$inst isBlock]} {
+      return [expr {[string match scan_out* [[$driver getMTerm] getName]] ? $driver : ""}]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+  }
+  return ""
+}
+
+# Every two-pin net with a partition between its pins: the partition-to-
+# partition buses, and the links of a partition's scan output that
+# placement buffered in the channels on both sides of another partition,
+# such as u_bank2's on their way west past u_merge. In the closure pass
+# those links were left alone for their 500 ps func budget; routed at
+# 212.9 um against 134.3 um of half perimeter, two of them broke the slew
+# limit (350.1 ps at SS). The top holds scan_out at 0 outside test mode,
+# which takes these links out of func timing, so they get band repeaters
+# too. The scan input links keep their func budget and are left alone.
 set bus_nets {}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
@@ -545,10 +571,14 @@ foreach net [$block getNets] {
     continue
   }
   lassign $iterms first second
-  if {![[$first getInst] isBlock] || ![[$second getInst] isBlock]} {
+  if {![$first isOutputSignal] && ![$second isOutputSignal]} {
     continue
   }
   set driver [expr {[$first isOutputSignal] ? $first : $second}]
+  if {!([[$first getInst] isBlock] && [[$second getInst] isBlock]) &&
+      [scan_output_source $driver] eq ""} {
+    continue
+  }
   set load   [expr {$driver eq $first ? $second : $first}]
   lassign [pin_centre $driver] x0 y0
   lassign [pin_centre $load] x1 y1
@@ -594,8 +624,15 @@ foreach entry [lsort -real -index 5 $bus_nets] {
   set length0 [expr {$launch + abs($corner_y - $y0)}]
   set length1 [expr {$length0 + abs($channel1 - $channel0)}]
   set total   [expr {$length1 + abs($y1 - $corner_y) + abs($x1 - $channel1)}]
-  set stops [list $launch]
-  set start $launch
+  # A top cell in a channel drives the band path itself; a partition's
+  # output pin gets a repeater at the channel first.
+  if {[[$driver getInst] isBlock]} {
+    set stops [list $launch]
+    set start $launch
+  } else {
+    set stops {}
+    set start 0.0
+  }
   foreach stop [list $length0 $length1 $total] {
     set pieces [expr {max(1, int(ceil(($stop - $start) / $bus_repeater_step)))}]
     for {set piece 1} {$piece <= $pieces} {incr piece} {
