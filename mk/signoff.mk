@@ -39,8 +39,9 @@ signoff-own: gds-bank gds-merge gds-top
 
 # Every part runs even when another fails, and the verdicts are listed at
 # the end. The levels and the ECO build side by side, SIGNOFF_PARALLEL at a
-# time. The target fails unless each configuration says SIGNOFF PASS and the
-# own checks pass.
+# time; the own checks and the hand-off views follow. The target fails
+# unless each configuration says SIGNOFF PASS, the own checks pass and every
+# view is written.
 SIGNOFF_NAMES := qfm_bank qfm_merge qfm_top qfm_merge_eco qfm_top_eco
 
 signoff:
@@ -48,7 +49,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-top eco-signoff-merge eco-signoff-top \
 	  || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own eco-flat-timing 2>&1 | tee $(SIGNOFF_LOGS)/own.log \
+	$(MAKE) --no-print-directory -k signoff-own eco-flat-timing handoff 2>&1 | tee $(SIGNOFF_LOGS)/own.log \
 	  || status=1; \
 	for name in $(SIGNOFF_NAMES); do \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$name.log 2>/dev/null | tail -1); \

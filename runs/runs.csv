@@ -34,3 +34,14 @@ partition_growth scratch,qfm_merge,4_1_cts (chains on one gated clock; 2448 hold
 closure_top committed grid,qfm_top,6_final (ir 3.95%/3.72%; 2 M6 shorts; 6 slew pins),,,,0,4,
 closure_top 19375e3,qfm_top,6_final (ir 0.91%/0.76%; routing and lvs clean; 2 slew pins; drc clean),26.6,0.0,3.4,0,0,
 eco_merge so_3,qfm_merge_eco,6_final (first pass database; 2 cells added; 5 M3 markers),0.0,0.0,,0,5,
+top_power_grid calibration,qfm_top,ir estimate (previous grid and feed points; 4.06%/3.56%),,,,,not run,
+top_power_grid A,qfm_top,ir estimate (M8/M9 2.0 at 6.0; M7 5.4 over partitions; 3.94%/1.20%),,,,,not run,
+top_power_grid B,qfm_top,ir estimate (as A; M7 5.4 over the die; 2.08%/1.20%),,,,,not run,
+top_power_grid B2,qfm_top,ir estimate (as B; one-row grid halo; 1.35%/1.20%),,,,,not run,
+top_power_grid A2,qfm_top,ir estimate (as A; one-row grid halo; 1.35% VDD),,,,,not run,
+top_power_grid C,qfm_top,ir estimate (centre M7 pair; M8 on pin pitch; 0.89%/0.78%),,,,,not run,
+top_power_grid routed,qfm_top,6_final (previous partitions; ir 0.91%/0.74%; 2 M3 shorts),,,,0,2,
+top_routing run 1,qfm_top,5_2_route (M7 keep-outs; 0 slew pins),-29.6,,18.6,0,1,
+top_routing run 2,qfm_top,5_2_route (band repeaters 2261),-47.5,,23.9,0,0,
+top_routing run 3,qfm_top,5_2_route (channel columns),-47.5,,23.9,0,0,
+eco_merge so_4,qfm_merge_eco,6_final (first pass database; neighbours to router; 6 corner-spacing markers; 1 M3.S.6),0.0,0.0,,0,6,
