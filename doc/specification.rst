@@ -778,10 +778,10 @@ ring_in_*, ring_out_*              2.0 ns    ring, west end, on ring_clk
 scan_*, scan_en, test_mode         500 ps    tester, west end (2.0 ns in shift)
 ================================== ========= ==========================================
 
-The scan outputs of the partition chains (``scan_out[19:0]``) read 0 while
-``test_mode`` is 0, so in func they carry no path and their 500 ps budget
-binds only the top's own chains (``scan_out[22:20]``). Section 12.4 gives
-the reason.
+The partition chains' scan ports (``scan_in[19:0]``, ``scan_out[19:0]``)
+are held at 0 inside the top while ``test_mode`` is 0, so in func they carry
+no path and their 500 ps budget binds only the top's own chains
+(``scan_in[22:20]``, ``scan_out[22:20]``). Section 12.4 gives the reason.
 
 12.3 Set-conflict check
 -----------------------
@@ -813,9 +813,18 @@ output in func, so the top gates each partition chain's output with
 ``test_mode`` (``scan_out[19:0] = partition_scan_out & test_mode``). In func,
 where ``test_mode`` is 0, those outputs are constant 0, and sign-off's case
 analysis removes their paths without an exception. The testbench asserts in
-every run that ``scan_out[19:0]`` reads 0 while ``test_mode`` is 0. In shift
-the gates pass the chains, and the paths are timed against the 2.0 ns shift
-budget. The top's own chains (``scan_out[22:20]``) are not gated and keep
+every run that ``scan_out[19:0]`` reads 0 while ``test_mode`` is 0.
+
+The chain inputs have the same length. A scan flop's SI pin is timed in func
+whatever its enable, and flat timing of the closure top read -19.4 ps at SS
+from ``scan_in[13]`` to a flop of ``u_bank2`` against the 500 ps budget,
+where the top's sign-off with the partitions' views read the path as met.
+In func every scan enable is 0, so no flop takes SI, and the top also gates
+each partition chain's input with ``test_mode``
+(``partition_scan_in = scan_in[19:0] & test_mode``): in func those inputs are
+constant 0 and carry no path. In shift the gates pass both ends of the
+chains, and the paths are timed against the 2.0 ns shift budget. The top's
+own chains (``scan_in[22:20]``, ``scan_out[22:20]``) are not gated and keep
 the func budget.
 
 12.5 Clock trees

@@ -50,6 +50,7 @@ module qfm_top (
   logic         ring_port_rst;
 
   // Partition scan chains
+  logic [19:0]  partition_scan_in;
   logic [19:0]  partition_scan_out;
 
   // Input and issue
@@ -234,7 +235,7 @@ module qfm_top (
     .ord_drain     (ord_drain),
     .stat_empty    (stat_empty[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
+    .scan_in       (partition_scan_in[3:0]),
     .scan_out      (partition_scan_out[3:0])
   );
 
@@ -254,7 +255,7 @@ module qfm_top (
     .ord_drain     (ord_drain),
     .stat_empty    (stat_empty[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
+    .scan_in       (partition_scan_in[7:4]),
     .scan_out      (partition_scan_out[7:4])
   );
 
@@ -274,7 +275,7 @@ module qfm_top (
     .ord_drain     (ord_drain),
     .stat_empty    (stat_empty[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:12]),
+    .scan_in       (partition_scan_in[15:12]),
     .scan_out      (partition_scan_out[15:12])
   );
 
@@ -294,7 +295,7 @@ module qfm_top (
     .ord_drain     (ord_drain),
     .stat_empty    (stat_empty[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:16]),
+    .scan_in       (partition_scan_in[19:16]),
     .scan_out      (partition_scan_out[19:16])
   );
 
@@ -335,12 +336,14 @@ module qfm_top (
     .stat_merged   (stat_merged),
     .stat_quad     (stat_quad),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:8]),
+    .scan_in       (partition_scan_in[11:8]),
     .scan_out      (partition_scan_out[11:8])
   );
 
-  // The partition chains end 550 um from the west edge, too far for a func
-  // budget, so their outputs are held at 0 outside test mode.
+  // The partition chains start and end up to 550 um from the west edge, too
+  // far for a func budget. Nothing drives or samples them outside test mode,
+  // so both ends are held at 0 there.
+  assign partition_scan_in = scan_in[19:0] & {20{test_mode}};
   assign scan_out[19:0] = partition_scan_out & {20{test_mode}};
 
   // The top's own chains are stitched after synthesis

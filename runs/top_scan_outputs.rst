@@ -55,3 +55,34 @@ reads 0 while ``test_mode`` is 0. Synthesis of the top maps the gating to
 
 The figures after the change come from the closure runs and are given in
 the record of the top's sign-off.
+
+4. Scan inputs in func
+======================
+
+Flat timing of the closure top (``scripts/flat_timing.tcl`` on the top's
+sign-off run of commit 19375e3 and the partitions' closure sign-off runs,
+func mode, SS) read one setup miss, on the same kind of path at the other
+end of a chain:
+
+.. code-block:: text
+
+   Startpoint: scan_in[13] (input port clocked by clk)
+   Endpoint: u_bank2/u_input.held_quad[39]$_DFFE_PP_
+     0.9886 v input external delay
+     1.3226 v place5979/Y (BUFx12f_ASAP7_75t_SL)
+     1.4744 v u_bank2/hold2949/Y (HB4xp67_ASAP7_75t_R)
+     1.5861 v u_bank2/hold2313/Y (HB4xp67_ASAP7_75t_R)
+     1.6306 v u_bank2/u_input.held_quad[39]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+    -0.0194   slack (VIOLATED)
+
+The SI pin's setup check does not depend on the scan enable in the
+library, so case analysis on ``scan_en`` does not remove it. The top's own
+sign-off on the partitions' timing views read the path as met (its func SS
+setup was +26.6 ps); flat timing starts the 500 ps budget from the mean
+clock arrival over every register of the three levels, which lies later.
+In func no flop takes SI, so the input needs no budget there. The top now
+gates each partition chain's input as it gates the output
+(``partition_scan_in = scan_in[19:0] & test_mode``), and in func the chain
+inputs are constant 0, without a timing exception. The change is in the
+RTL of the top alone, and its effect is judged by the flat timing of the
+release run, not by a run of its own.

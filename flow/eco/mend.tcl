@@ -21,13 +21,28 @@ set reports [file join $build reports]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Shapes of each routed wire, to find the nets that the router changed
+# Shapes of each routed wire, to find the nets that the router changed. The
+# router writes every wire again in its own encoding, so the shapes are
+# compared, not the encoded data.
+set path_iterator [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 proc wire_digest {net} {
+  global path_iterator wire_path path_shape
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return ""
   }
-  return "[$wire length] [$wire count] [$wire getLength]"
+  set shapes {}
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $wire_path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+      lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+  return [lsort $shapes]
 }
 set before [dict create]
 foreach net [$block getNets] {
