@@ -274,18 +274,71 @@ run that the configuration added. Both were corrected afterwards, the start
 now being the frozen top's DEF and the bench list the frozen one, and have
 not been run again.
 
-9. Not run
-==========
+9. Mending route on the closure database
+========================================
+
+The markers of section 7 lie between nets that the router changed and nets
+that it held, and the router does not apply the corner rule against special
+wires. A stage of its own (``eco_5_mend``, ``flow/eco/mend.tcl``) now runs
+the detailed router once more on the written database, with the touched
+nets' wires removed and every net an ordinary one, so that the router
+starts from the frozen wires and checks every rule between all of them. It
+needs the memory of a plain route and runs after the partitions' own
+routes.
+
+The whole ECO chain, with this stage, ran in a scratch folder on the
+closure pass's merge database (the clean build of commit 19375e3, whose
+routed merge partition equals the closure build's in its SPEF), 4 threads.
+The log lines below are from that run.
+
+.. code-block:: text
+
+   [INFO FLW-0227] 30459 routed nets held as fixed shapes, 281 neighbours left to the router
+   [INFO FLW-0233] 34 neighbours rerouted
+   [INFO FLW-0230] 39 touched nets written to eco_3_route.odb
+   [INFO FLW-0244] 5 touched nets routed again
+   [INFO DRT-0199]   Number of violations = 116.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 0.       (last pass)
+
+The stage took 28.5 minutes and 13.8 GB. A comparison of the wire shapes
+of every 30th net before and after it found 1,022 of 1,024 unchanged. The
+count that the stage itself wrote at that run compared the encoded wires,
+which the router always rewrites, and read every net as changed; the stage
+now compares shapes, and its count comes from the release run.
+
+``signoff run signoff/qfm_merge_eco.toml --only frozen,placement,macros,
+grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,
+power,ir,goals`` on that scratch build (run ``so_ecot``) gave the lines
+below. macros, power and ir stopped on the patched RTL, which the scratch
+folder did not hold (``there is no file build/eco/rtl/qfm_rf_2c_64x64.sv``),
+so they were not judged there.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  goals        1 of 1 items passed
+   figures: setup_slack_ns=0.012882 hold_slack_ns=0.005433 eco_instance_share=0.0066567
+
+The deck ran on 36 of the die's 121 windows. The ECO adds 2 cells, 0.0067%
+of the frozen instances. The verdict of the whole configuration comes from
+the release run in the README.
+
+10. Not run
+===========
 
 The repair branch of the repair stage (sizing and buffering of the touched
 cone with the rest held by dont_touch) was not needed and has not run. The
 final check of the patch stage (FLW-0205) has not been seen to fail on a bad
-input. The ECO ran on the frozen database of the previous full pass, not on
-the closure pass at the new outline.
+input. Sections 1 to 8 describe the ECO on the frozen database of the
+previous full pass; section 9 and the release run use the closure pass.
 
-The top was signed off with the ECO partition only in part (run
-``so_top1``, section 8). Flat timing of the ECO used the frozen top's
-sign-off run of the previous pass, whose netlist and parasitics are those of
-the frozen top database (run ``flat``). The top's full ECO run, and with it
-its DRC, LVS, IR drop and timing with the ECO partition's views, has not
-been made.
+Before the release run the top was signed off with the ECO partition only
+in part (run ``so_top1``, section 8), and flat timing of the ECO used the
+frozen top's sign-off run of the previous pass (run ``flat``). The top's
+whole ECO run is part of ``make signoff``, and its verdict is in the
+README.

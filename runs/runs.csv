@@ -45,3 +45,5 @@ top_routing run 1,qfm_top,5_2_route (M7 keep-outs; 0 slew pins),-29.6,,18.6,0,1,
 top_routing run 2,qfm_top,5_2_route (band repeaters 2261),-47.5,,23.9,0,0,
 top_routing run 3,qfm_top,5_2_route (channel columns),-47.5,,23.9,0,0,
 eco_merge so_4,qfm_merge_eco,6_final (first pass database; neighbours to router; 6 corner-spacing markers; 1 M3.S.6),0.0,0.0,,0,6,
+so_topt scan-out band repeaters,qfm_top,6_final scratch (19375e3 placement; 2310 band repeaters; electrical PASS; signoff --only timing),2.6,0.0,3.6,0,0,
+eco_merge so_ecot,qfm_merge_eco,6_final scratch (closure merge database; mend stage; routing and drc PASS; 2 cells added),12.9,0.0,5.4,0,0,

@@ -169,24 +169,61 @@ The slack miss is the open item already listed for the func scan output of
 u_bank3, down from -81.8 ps. Every other slack item passes, with setup
 +30.3 ps at SS in func and hold +6.8 ps at FF.
 
-6. Not run or open
+6. Band repeaters on the scan output links
+==========================================
+
+The two slew pins left on the closure top (``wire6079/A`` at 350.1 ps and
+``wire6076/A`` at 330 ps) sit on links of u_bank2's scan outputs that
+placement buffered in the channels on both sides of u_merge. The band
+repeater step took only nets between two partition pins, so these links,
+which run from a top buffer to a top buffer, kept their straight-line
+buffering and climbed to a band at about twice the estimated length. With
+``scan_out[19:0]`` held at 0 outside test mode the links carry no func path,
+so the band repeaters now also take any two-pin link with a partition
+between its ends whose driver leads back through top buffers to a
+partition's ``scan_out`` pin. Such a link gets no repeater at its launch,
+since its driver already stands in the channel. A first version that took
+every two-pin link, scan inputs too, added 2,351 repeaters on 680 nets and
+left the flow's setup at -117.8 ps on ``u_bank3/scan_in[1]`` after the tree,
+so the scan input links were left out again.
+
+The top was routed again in a scratch folder from the closure top's placed
+database (commit 19375e3) with this step, on the closure partitions, and
+``signoff run signoff/qfm_top.toml --only timing`` ran on it (run
+``so_topt``). The figures are listed below.
+
+============================= ============================ ===============
+Figure                        Closure top (19375e3)        Scan-out links
+============================= ============================ ===============
+Nets with band repeaters      646                          665
+Band repeaters                2,261                        2,310
+Flow setup at global route    -23.7 ps                     +11.5 ps
+Router markers                0                            0
+Pins over 288 ps, flow        3                            0
+Worst slew, flow              350.1 ps                     272.1 ps
+electrical (sign-off)         FAIL, 2 pins                 PASS, 13 of 13
+Setup, func SS (sign-off)     +26.6 ps                     +2.6 ps
+Hold, func FF (sign-off)      +3.4 ps                      +3.6 ps
+============================= ============================ ===============
+
+The worst func setup of that run is ``scan_in[13]`` to ``u_bank2/scan_in[1]``,
+the path that the gated scan inputs (the record of the top's scan outputs,
+section 4) remove in func. That RTL change came after this run, so its
+effect on the worst func path is seen only in the release run.
+
+7. Not run or open
 ==================
 
 - The other sign-off checks, among them drc, ir, clocks and the levels,
   were not run on these runs.
-- The runs read the partition views of the first full pass and its outline.
-  The new outlines were not routed here. The keep-outs, corner columns and
-  band choice are found by query and were not tried on them.
+- The runs of sections 1 to 5 read the partition views of the first full
+  pass and its outline. The keep-outs, corner columns and band choice are
+  found by query.
 - The repair stage has not yet finished a route of changed nets. Its
   legalizer moved 791 cells for 13 buffers in the test above, which makes
   such a repair nearly a full reroute.
 - ``repair_design`` sizes its buffering by the straight-line estimate, so it
-  does not see the detour that made a pin slow. The log of the closure run
-  on the new outline shows this: the stage found 3 pins above 288 ps, worst
-  ``wire6079/A`` at 350.1 ps, reported 3 slew violations and added no cell.
-  These pins are links of u_bank2's scan output chain that placement
-  buffered in the channels on both sides of u_merge (212.9 um routed against
-  134.3 um of half perimeter). The band repeaters leave such links alone
-  because of the func scan budget, which the held ``scan_out`` no longer
-  needs. Neither a route-aware insertion in the repair stage nor band
-  repeaters on those links has been tried.
+  does not see the detour that made a pin slow. The band repeaters on the
+  scan output links (section 6) removed the two pins that it left, and a
+  route-aware insertion in the repair stage has not been tried.
+- Section 6 ran on the closure partitions at the new outline.
