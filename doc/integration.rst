@@ -19,12 +19,32 @@ and u_bank3 are its mirror image about the vertical axis. u_merge is the
 merge partition (``qfm_merge``). The chip sees only the top's ports, which
 the Hawksbill-QFM interface document specifies.
 
-The figures below come from the first full pass, the runs of commit
-7589465 with the partitions built from the frozen RTL (84f769a), unless a
-table names another run. That pass used the outline fixed before RTL
-freeze. The closure run moves every level to the outline that ``make
-outline`` gives for the frozen RTL, and its figures replace those of the
-tables in sections 2, 3, 5, 7 and 10.
+The figures below come from the closure pass, which moved every level to
+the outline that ``make outline`` gives for the frozen RTL. Each table names
+its run, and the runs are listed below.
+
+====================== ==========================================================
+Run                    What was run
+====================== ==========================================================
+bank closure           ``qfm_bank`` built with the flow of commit c5b648b from the
+                       frozen netlist, then ``signoff run signoff/qfm_bank.toml
+                       --release`` (SIGNOFF PASS)
+merge closure          ``qfm_merge`` built and signed off in the same way
+                       (SIGNOFF PASS)
+closure top            ``qfm_top`` built from commit 19375e3 on the views of the
+                       two partition runs above, in a scratch build folder
+closure top sign-off   ``signoff run signoff/qfm_top.toml --only
+                       timing,layout,decks`` on the closure top
+flat check             the project's clock tree check and flat timing
+                       (``scripts/targets/clock_tree.tcl``,
+                       ``scripts/flat_timing.tcl``) on the three sign-off runs
+                       above
+====================== ==========================================================
+
+The closure top predates two later changes of the top, the gating of the
+partition chains' scan inputs (section 7.1) and the band repeaters on the
+partitions' scan output links (section 10). Both enter with the release
+run of ``make signoff``, whose verdict is given in the README.
 
 2. Outline and pins
 ===================
@@ -32,20 +52,39 @@ tables in sections 2, 3, 5, 7 and 10.
 2.1 Outline
 -----------
 
-The outlines of both runs are listed below. The partitions share one height,
-and the die is four times as long as it is tall, with bands of 14.04 um along
-the north and south edges for the top's logic and long buses.
+The outline of each level is listed below. The partitions share one height,
+and the die is four times as long as it is tall.
 
-=========== ============================ ==================================
-Level       First full pass              Frozen RTL outline (make outline)
-=========== ============================ ==================================
-qfm_top     532.44 by 133.11 um          530.28 by 132.57 um
-qfm_bank    96.12 by 105.03 um           95.688 by 104.49 um
-qfm_merge   105.084 by 105.03 um         106.002 by 104.49 um
-=========== ============================ ==================================
+=========== ======================= =========== ==============================
+Level       Width by height         Area        Run
+=========== ======================= =========== ==============================
+qfm_top     530.28 by 132.57 um     70,300 um2  ``make outline``, closure top
+qfm_bank    95.688 by 104.49 um     9,998 um2   ``make outline``, bank closure
+qfm_merge   106.002 by 104.49 um    11,076 um2  ``make outline``, merge closure
+=========== ======================= =========== ==============================
 
-The widest channel between partitions is 10.02 um in the first pass
-(``make targets``), within the 12 um of the specification.
+The first full pass used the outline derived before RTL freeze (532.44 by
+133.11 um, bank 96.12 by 105.03 um, merge partition 105.084 by 105.03 um).
+No view of the closure pass keeps it.
+
+The partitions stand in the closure top database as listed below. Every one
+spans y = 14.016 to 118.506 um, which leaves a band of 14.016 um along the
+south edge and 14.064 um along the north edge for the top's logic and long
+buses.
+
+=========== =========== ============ ===============================
+Instance    Master      Orientation  x (um)
+=========== =========== ============ ===============================
+u_bank0     qfm_bank    R0           0.720 to 96.408
+u_bank1     qfm_bank    R0           106.416 to 202.104
+u_merge     qfm_merge   R0           212.112 to 318.114
+u_bank2     qfm_bank    MY           328.128 to 423.816
+u_bank3     qfm_bank    MY           433.824 to 529.512
+=========== =========== ============ ===============================
+
+The widest channel between partitions is 10.014 um (u_merge to u_bank2),
+within the 12 um of the specification, by the project's channel check
+on the closure top.
 
 2.2 Pins
 --------
@@ -54,32 +93,60 @@ Every signal pin of the top is on the die edge, 0.24 um long. Pins on the
 north and south edges are on M5. Pins on the east and west edges alternate
 between M4 and M6. Each bus is spread evenly, in bit order, over its span.
 The spans follow the die and the partitions, so they move with the outline.
-The pins of the first pass are listed below by interface.
+The pins of the closure top database are listed below by interface, with
+the span of their centres.
 
 =============== ============================ ====== ===== ==================== ======
-Interface       Pins                         Edge   Count Span (first pass)    Layers
+Interface       Pins                         Edge   Count Span (closure top)   Layers
 =============== ============================ ====== ===== ==================== ======
-rasterizer      ``clk``, ``rast_*``          north  163   x 213.648 to 318.732 M5
-dispatch        ``disp_*``                   south  210   x 213.648 to 318.732 M5
-export          ``exp_*``                    east   74    y 119.070 to 131.779 M4, M6
-ring and test   ``ring_*``, ``rst_n``,       west   25    y 119.070 to 131.779 M4, M6
-                ``ring_rst_n``, ``scan_en``,
-                ``test_mode``
-scan chains     ``scan_in``, ``scan_out``    west   46    y 1.331 to 14.040    M4, M6
+rasterizer      ``clk``, ``rast_*``          north  163   x 212.460 to 317.772 M5
+dispatch        ``disp_*``                   south  210   x 212.364 to 317.868 M5
+export          ``exp_*``                    east   74    y 118.620 to 131.152 M4, M6
+ring and test   ``ring_clk``, ``ring_in_*``, west   25    y 118.764 to 131.004 M4, M6
+                ``ring_out_*``,
+                ``ring_rst_n``, ``rst_n``,
+                ``scan_en``, ``test_mode``
+scan chains     ``scan_in``, ``scan_out``    west   46    y 1.452 to 13.904    M4, M6
 =============== ============================ ====== ===== ==================== ======
 
 The north and south spans lie over u_merge, and ``clk`` is the westmost pin
-of the north span (x 213.948 um in the first pass). The east and west pins
-of the ring, resets, test controls and export port lie in the north band,
-and the scan pins in the south band. The top's only supply pins are VDD and
-VSS on M9 (section 5).
+of the north span (x 212.460 um). The east and west pins of the ring,
+resets, test controls and export port lie in the north band, and the scan
+pins in the south band. The top's only supply pins are VDD and VSS on its
+M9 straps (section 5).
+
+The partition pins are listed below from the partitions' LEFs of the bank
+and merge closure runs, in each partition's own frame. Every pin is
+0.24 um long. The mirrored banks u_bank2 and u_bank3 therefore have their
+``cand_`` pins on the west edge, which faces u_merge.
+
+========= ================= ============================ ===== =================== ======
+Level     Edge              Pins                         Count Span                Layers
+========= ================= ============================ ===== =================== ======
+qfm_bank  north             ``cfg_``, ``clk``, ``ord_``, 189   x 2.556 to 93.564   M5
+                            ``rst``, ``scan_``,
+                            ``stat_``, ``in_``
+qfm_bank  east, lower half  ``cand_``                    323   y 2.172 to 52.188   M4, M6
+qfm_merge west, upper half  ``cand0_``                   323   y 52.332 to 102.300 M4, M6
+qfm_merge west, lower half  ``cand1_``                   323   y 2.172 to 52.188   M4, M6
+qfm_merge east, lower half  ``cand2_``                   323   y 2.172 to 52.188   M4, M6
+qfm_merge east, upper half  ``cand3_``                   323   y 52.332 to 102.300 M4, M6
+qfm_merge north             ``cfg_``, ``clk``, ``rst``,  116   x 2.796 to 103.548  M5
+                            ``scan_``, ``stat_``,
+                            ``own_``
+qfm_merge south             ``disp_``                    210   x 10.812 to 95.196  M5
+========= ================= ============================ ===== =================== ======
+
+The partitions' supply pins are their M6 straps (section 5.1).
 
 2.3 Routing layers
 ------------------
 
 The top routes signals on M2 to M7 and the partitions on M2 to M6, with
 clocks from M4 up. M8 and M9 carry only the top's power grid, whose M9
-straps take the chip's bumps (section 5).
+straps take the chip's bumps (section 5). The top keeps M7 0.32 um clear
+over the pin columns of every partition side edge, because the partitions'
+LEFs do not obstruct M7.
 
 3. Clocks
 =========
@@ -105,30 +172,40 @@ clock has a separate tree in the top.
 3.2 Insertion delays
 --------------------
 
-The insertion delays of the first pass are listed below. Each is the mean
-clock arrival at the registers from the level's own clock pin, with
-extracted parasitics, from the ``signoff`` timing runs unless the row names
-``make targets``.
+The insertion delays are listed below. Each is the mean clock arrival at the
+registers from the level's own clock pin, with extracted parasitics.
 
-========== ============================== ========== ========== ==========
-Clock      Registers                      SS         TT         FF
-========== ============================== ========== ========== ==========
-clk        top's own                      454.5 ps   337.5 ps   272.7 ps
-clk        every register of the block,   461.1 ps   not run    not run
-           flat (``make targets``, 33,167
-           clock pins)
-ring_clk   top's own                      252.9 ps   192.2 ps   158.6 ps
-clk        bank, from the bank's pin      247.3 ps   181.4 ps   145.8 ps
-clk        merge, from the merge pin      249.3 ps   182.0 ps   145.6 ps
-========== ============================== ========== ========== ==========
+========== ================================ ========== ========== ========== =====================
+Clock      Registers                        SS         TT         FF         Run
+========== ================================ ========== ========== ========== =====================
+clk        top's own                        454.5 ps   337.4 ps   272.8 ps   closure top sign-off
+ring_clk   top's own                        240.2 ps   182.9 ps   151.3 ps   closure top sign-off
+clk        bank, from the bank's pin        235.3 ps   173.2 ps   139.1 ps   bank closure
+clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   merge closure
+clk        every register and memory of     454.5 ps   341.9 ps   279.8 ps   flat check
+           the block, flat (33,167 clock
+           pins)
+========== ================================ ========== ========== ========== =====================
 
-The chip's tree should balance ``clk`` against about 460 ps at SS, the flat
-figure. The top's Liberty views give a minimum and maximum clock tree path
-on ``clk`` of 207.9 and 249.9 ps at SS. These lie near the arrival at the
-partitions' clock pins (232.1 ps at u_bank0 by ``report_clock_latency`` at
-SS on the routed top of the first pass) and leave out the partitions' own
-trees, so they are not a measure of the registers' insertion. The skew over
-the flat block is 75.5 ps at SS against the specification's 100 ps.
+The first four rows are the clocks items of the sign-off runs. The flat SS
+figure is that of the clock tree check. The flat TT and FF figures were read
+with the project's flat loader (``scripts/targets/load_levels.tcl``) on the
+same runs, over the registers alone (33,158 clock pins). The flat skew is
+64.1 ps at SS against the specification's 100 ps. In the flat block the
+registers of u_bank0, u_bank1, u_bank2 and u_merge average 450.6 to
+454.0 ps at SS, and those of u_bank3, the farthest bank from ``clk``,
+465.8 ps.
+
+The chip's tree should balance ``clk`` against about 455 ps at SS, the flat
+figure. The top's clock stage balanced the tree to a target of 450.3 ps at
+SS (``FLW-0173`` in ``build/qfm_top/logs/4_1_cts.log`` of the closure top).
+After that stage the flow's own estimate puts the arrival at the partition
+clock pins between 219.6 ps (u_merge) and 239.6 ps (u_bank3) at SS
+(``reports/4_1_cts_summary.txt``). The top's Liberty views of the closure
+top give a minimum and maximum clock tree path on ``clk`` of 206.0 and
+248.8 ps at SS. These lie near the arrival at the partitions' clock pins
+and leave out the partitions' own trees, so they are not a measure of the
+registers' insertion.
 
 4. Resets
 =========
@@ -166,7 +243,8 @@ budgets in the shift mode.
 -----------------
 
 The rails are VDD (0.63 V at SS) and VSS, with one voltage domain. The grid
-layers of each level are listed below.
+layers of each level are listed below, as the specification, section 14.4,
+gives them. Pitches are per rail.
 
 =========== ======== ============ ============ ====================================
 Level       Layer    Width        Pitch        Use
@@ -175,41 +253,75 @@ partitions  M1, M2   0.018 um     0.54 um      followpins on every row
 partitions  M5       0.12 um      5.4 um       vertical straps
 partitions  M6       0.288 um     5.4 um       horizontal straps, supply pins
 qfm_top     M1, M2   0.018 um     0.54 um      followpins in the bands and channels
-qfm_top     M7       0.544 um     10.8 um      vertical straps, joined to the
-                                               partitions' M6 straps
-qfm_top     M8       1.6 um       24 um        horizontal straps
-qfm_top     M9       1.6 um       25 um        vertical straps, supply pins
+qfm_top     M7       0.544 um     10.8 um      vertical straps in the bands and
+                                               channels
+qfm_top     M7       0.544 um     5.4 um       vertical straps over each partition,
+                                               joined to its M6 straps, with one
+                                               VSS and VDD pair straddling its
+                                               centre
+qfm_top     M8       1.7 um       5.4 um       horizontal straps over the whole
+                                               core, each gap over a partition
+                                               pin pair
+qfm_top     M9       2.0 um       6.0 um       vertical straps over the whole core
+                                               (one every 3.0 um), supply pins
 =========== ======== ============ ============ ====================================
 
-The chip's bumps are the feed points. They are modelled on M9 on a 50 um
-pitch for each rail, with the VSS bumps staggered from the VDD bumps by
-25 um in both directions and three rows of each rail over the die. Each
-16 um bump pad feeds the M9 strap of its rail under it at three points,
-6 um apart, which gives 88 VDD and 80 VSS points on the first-pass die. The
-points are listed in the ``[power]`` table of the top's sign-off
-configuration (``signoff/qfm_top.toml``).
+The closure top has 88 M9 straps of each rail, each running the height of
+the core. Every via array of the top's grid has a cut pitch (0.078 um up to
+V7, 0.114 um on V8).
+
+The chip's bumps are the feed points. They are modelled as 16 um pads on
+M9, 50 um apart for each rail, with the VSS lattice offset from the VDD
+lattice by 25 um both ways and the lattice centred on the die. On the
+530.28 by 132.57 um die the feed points are listed below.
+
+====== ============================== ===================== ====== ======
+Rail   Pad centres, x (um)            Pad centres, y (um)   Pads   Points
+====== ============================== ===================== ====== ======
+VDD    265.14 + 50k, 15.14 to 515.14  41.285, 91.285        22     156
+VSS    290.14 + 50k, 40.14 to 490.14  16.285, 66.285,       30     207
+                                      116.285
+====== ============================== ===================== ====== ======
+
+Each pad feeds every M9 strap of its rail that lies wholly under it, at the
+pad's centre and 6 um above and below it. The points are listed in the
+``[power]`` table of the top's sign-off configuration
+(``signoff/qfm_top.toml``) and must be derived again when the outline or
+the M9 pitch changes.
 
 5.2 IR drop share
 -----------------
 
 Static IR drop is limited to 3% of the supply over both levels, shared as
 1.5% at the top and 1.5% in each partition, because the drops of the levels
-add. The figures of the first pass are listed below, from ``signoff`` ir
-with the workload's power at TT and ``make targets`` for the sum.
+add. The figures are listed below, from the ir check of each level's
+sign-off run with the workload's power at TT, as a share of the 0.70 V of
+that corner.
 
-=========== ======= ========= ========= ===================================
-Level       Limit   VDD       VSS       Power, workload at TT
-=========== ======= ========= ========= ===================================
-qfm_bank    1.5%    1.21%     1.19%     33.5 mW each
-qfm_merge   1.5%    0.62%     0.63%     13.6 mW
-qfm_top     1.5%    4.06%     3.56%     151.4 mW for the whole strip
-Sum         3%      5.27%     4.75%
-=========== ======= ========= ========= ===================================
+=================== ======= ========== ========== ==================== ======================
+Level               Limit   VDD        VSS        Power, workload, TT  Run
+=================== ======= ========== ========== ==================== ======================
+qfm_bank            1.5%    1.201%     1.189%     34.3 mW each         bank closure
+qfm_merge           1.5%    0.624%     0.625%     13.6 mW              merge closure
+qfm_top             1.5%    0.915%     0.761%     154.3 mW, whole      closure top sign-off
+                                                  strip
+Top and bank        3%      2.116%     1.950%                          sum of the rows above
+Top and merge       3%      1.539%     1.386%                          sum of the rows above
+=================== ======= ========== ========== ==================== ======================
 
-The top misses its share, and the sum misses the 3% (section 10). The sum
-adds the top's drop to the larger partition drop, the bank's. The memories
-are taken as their LEF pins at 4 mW for each single-port and 3 mW for each
-two-clock macro, so the drop near them is an estimate.
+Every level meets its share and both sums meet the 3%. The top's worst
+points lie at the centres of u_bank3 (VDD, 6.41 mV) and u_bank2 (VSS,
+5.32 mV), and the bank's and merge partition's at their memories. The top's
+run counts each bank with the 34.29 mW and the merge partition with the
+13.62 mW of its own run. The memories are taken as their LEF pins at 4 mW
+for each single-port and 3 mW for each two-clock macro, so the drop near
+them is an estimate.
+
+The top's solver draws the whole current of a partition through one point
+of each supply pin, the point nearest the partition's centre. The top's
+figure therefore overstates the drop that the spread load of a partition
+gives, and its grid is shaped for that model (the run record Top power
+grid and IR drop, section 2).
 
 6. Port budgets
 ===============
@@ -228,19 +340,24 @@ Ports                                  Clock     func      Holder
 ``disp_*``                             clk       560 ps    dispatch, south edge
 ``exp_*``                              clk       680 ps    export requester, east end
 ``ring_in_*``, ``ring_out_*``          ring_clk  2.0 ns    neighbouring ring nodes
-``scan_in[21:0]``, ``scan_out[21:0]``  clk       500 ps    tester, west end
+``scan_in[19:0]``, ``scan_out[19:0]``  clk       500 ps    tester, west end, no path in
+                                                           func
+``scan_in[21:20]``,                    clk       500 ps    tester, west end
+``scan_out[21:20]``
 ``scan_in[22]``, ``scan_out[22]``      ring_clk  2.0 ns    tester, west end
 ``rst_n``, ``ring_rst_n``              own       1.25 ns   maximum delay, no hold check
 ``scan_en``, ``test_mode``             both      held      held at 0 in func, 1 in shift
 ====================================== ========= ========= ================================
 
-Every minimum delay is 0. ``scan_out[19:0]`` read 0 while ``test_mode`` is
-0, so in func their budget carries no path. Inside the block each partition
-port gets 35% of the period (437.5 ps in func) and the outside 65%, so one
-bank constraint set holds in all four placements. The merge partition's
-``disp_`` ports face the die edge and get the top's 560 ps plus 60 ps for
-the top's port buffer and wire. ``make handoff`` writes each level's
-budgets as a table (section 9).
+Every minimum delay is 0. The top ANDs both ends of the partition chains
+with ``test_mode`` (section 7.1), so while ``test_mode`` is 0
+``scan_out[19:0]`` read 0 and ``scan_in[19:0]`` reach no flop. In func their
+budget therefore carries no path, and it binds only the top's own chains.
+Inside the block each partition port gets 35% of the period (437.5 ps in
+func) and the outside 65%, so one bank constraint set holds in all four
+placements. The merge partition's ``disp_`` ports face the die edge and get
+the top's 560 ps plus 60 ps for the top's port buffer and wire. ``make
+handoff`` writes each level's budgets as a table (section 9).
 
 7. Scan and test
 ================
@@ -250,8 +367,8 @@ budgets as a table (section 9).
 
 The block has full mux-D scan of 23 chains, each on its own pair of
 ``scan_in`` and ``scan_out`` bits. Every flop except the reset and crossing
-synchronizers is on a chain. The chain lengths of the first pass, from scan
-stitching, are listed below.
+synchronizers is on a chain. The chain lengths are listed below, from the
+scan stitching of the bank and merge closure runs and of the closure top.
 
 =========== ========== ============================ =========================
 Bits        Clock      Flops                        Length
@@ -266,10 +383,19 @@ Bits        Clock      Flops                        Length
 =========== ========== ============================ =========================
 
 The SDFH flop has only a QN output, so a chain of odd length returns its
-pattern inverted and one of even length returns it unchanged. The top's RTL
-holds ``scan_out[19:0]`` at 0 outside test mode, so the partition chains
-reach the west end only while ``test_mode`` is high (specification, section
-12.4). The databases of the first pass predate that change.
+pattern inverted and one of even length returns it unchanged.
+
+The top's RTL gates both ends of the partition chains with ``test_mode``
+(specification, sections 12.2 and 12.4):
+
+- ``scan_out[19:0] = partition_scan_out & test_mode``
+- ``partition_scan_in = scan_in[19:0] & test_mode``
+
+The partition chains therefore reach the west end only while ``test_mode``
+is high, and in func they are constant 0 at both ends without a timing
+exception. The top's own chains (bits 22 to 20) are not gated and keep the
+func budget of section 6. The closure top carries the output gates only,
+because the input gates came after it.
 
 7.2 Test protocol
 -----------------
@@ -371,10 +497,15 @@ not up to date, which takes from about 45 minutes for a bank to about
 70 minutes for the merge partition from synthesis. ``handoff-eco`` depends
 on ``eco-merge``, which builds the ECO database and its views in
 ``build/eco/qfm_merge``. The hand-off files themselves take a few minutes.
-On the routed databases of the first pass, with 2 threads, ``make handoff``
-wrote the three levels in about 3 minutes. The SDC files written there were
-read back on the same netlists and gave the same worst setup and hold slack
-at SS and FF as the committed constraints, in both modes.
+``make signoff`` runs ``make handoff`` after the sign-off runs and the
+project's own checks, so the release run writes the views of the databases
+that it signs off.
+
+``make handoff`` has not been run on the closure databases. On the routed
+databases of the first full pass, with 2 threads, it wrote the three levels
+in about 3 minutes, and the SDC files written there were read back on the
+same netlists and gave the same worst setup and hold slack at SS and FF as
+the committed constraints, in both modes.
 
 The ECO partition keeps the frozen one's cell name, outline, pins and
 macros, so it takes the place of the ``qfm_merge`` cell in the top's GDS.
@@ -383,47 +514,81 @@ macros, so it takes the place of the ``qfm_merge`` cell in the top's GDS.
 10. Known misses and weaknesses
 ===============================
 
-The design is not signed off. The misses of the first pass are listed below,
-each with its figure from that pass. Each stands in the project's pending
-list with its cause.
+The design is not signed off. The partitions passed ``signoff run
+--release`` in the bank and merge closure runs. The closure top sign-off
+passed 15 checks (among them slack, ir, routing, lvs and drc, with setup
++26.6 ps at SS in func and hold +3.4 ps at FF) and failed electrical. Its
+function, logic and project checks were not run on that build. The misses
+of the closure pass are listed below.
 
-======================= ============================================= =====================
-Item                    Figure of the first pass                      Limit
-======================= ============================================= =====================
-Top setup, func SS      -81.8 ps, u_bank3 chain ends to               0
-                        ``scan_out[18]`` over 550 um of wire
-Flat timing, func SS    -79.0 ps on the same path (``make              0
-                        flat-timing``)
-Top slew                9 pins over, worst 421.9 ps on a long-wire    320 ps
-                        buffer in a channel
-Top routing and LVS     one M6 short between ``cand_pair[1204]`` and  0
-                        ``cand_pair[1242]`` at u_bank0's edge
-Top IR drop             4.06% VDD, 3.56% VSS                          1.5%
-IR drop over levels     5.27% VDD, 4.75% VSS                          3%
-Top DRC                 18,837 V6 spacing markers in the grid's via   0
-                        arrays from M2 to M7
-Merge utilization       53.02% after scan stitching                   52%, within 1 point
-======================= ============================================= =====================
+==================== ======================================== ====== ====================
+Item                 Figure                                   Limit  Run
+==================== ======================================== ====== ====================
+Top slew             2 pins over at SS, worst 350.1 ps on     320 ps closure top sign-off
+                     ``wire6079/A``, then 330.1 ps on
+                     ``wire6076/A``
+Flat timing, func SS -19.4 ps, ``scan_in[13]`` to the SI pin  0      flat check
+                     of ``u_bank2/u_input.held_quad[39]``
+==================== ======================================== ====== ====================
 
-The scan output miss lies on paths that the top's RTL now holds at 0
-outside test mode (section 7.1), so it is expected to go once the top is
-rebuilt. The bank's clock slew at TT is 59.98 ps against 60 ps and passes.
+Both slow pins are on links of u_bank2's scan output chain, which placement
+buffered in the channels on both sides of u_merge. The top's clock stage
+(``flow/pnr/top_cts.tcl``) now places band repeaters on every two-pin link
+of a partition scan output that passes another partition, as on the
+candidate buses. Its result comes from the release run. See the README for
+the release run's verdict.
+
+The flat miss is on the func budget of a partition chain's scan input, on
+an SI pin whose setup check does not depend on the scan enable. The top's
+own sign-off, which times the partitions by their Liberty views, read the
+path as met. The scan input gates of section 7.1 make those inputs constant
+in func (the run record Scan outputs of the partition chains, section 4),
+and the flat timing of the release run shows their effect.
+
+The misses of the first full pass are listed below with their closure
+figures. Every one but the top slew is now met.
+
+=============================== ================ ============= ======================
+Item                            First full pass  Closure pass  Run
+=============================== ================ ============= ======================
+Top setup, func SS              -81.8 ps         +26.6 ps      closure top sign-off
+Top slew, pins over 320 ps      9                2             closure top sign-off
+Top routing and LVS             one M6 short     clean         closure top sign-off
+Top DRC, V6 spacing markers     18,837           0             closure top sign-off
+Top IR drop, VDD                4.06%            0.915%        closure top sign-off
+IR drop over levels, VDD        5.27%            2.116%        section 5.2
+Merge utilization after scan    53.02%           52.83%        utilization check on
+                                                               the merge closure's
+                                                               scan stage
+Bank clock slew at TT           59.98 ps         34.04 ps      bank closure
+=============================== ================ ============= ======================
+
+The ECO of the merge partition and its state are described in the run
+record Merge partition ECO: the facing rule, and what it changes at the
+ports in the interface document, section 8. Its last recorded sign-off ran
+on the merge database of the first full pass and failed routing and drc on
+corner spacing markers beside the new cells. The top with the ECO partition
+has no verdict.
 
 The weaknesses below stay in the design and concern the chip.
 
 - A requester that breaks the shared-reset rule of the export port (section
   4) and reads an old tag after a core reset releases the tag of a new quad.
-  The block has no guard against it.
+  The block has no guard against it (Design review of the plan, section 3,
+  S3).
 - With the age evictor on and sustained input to one bank, a resident can
   outlive the 4-bit age stamp and survive a drain. It leaves with later
-  input or a later drain (Design review of the plan, section 4, W2).
+  input or a later drain (Design review of the plan, section 4, W2, and the
+  specification, section 5.2).
 - The memories are models with a typical view and no layout, so timing and
   IR drop near them are estimates, and the GDS needs their layouts before
   tape-out.
 - The top's Liberty views understate the insertion delay of ``clk``
   (section 3.2).
-- The scan shift simulation has not been run on the final databases, and
-  neither ``make signoff`` nor ``make handoff`` has run whole from a clean
-  checkout. The ECO folder has not yet been written from an ECO database.
+- The top's IR figure rests on a solver that draws each partition's current
+  at one point of each supply pin (section 5.2).
+- The scan shift simulation has not been run on the closure databases, and
+  the closure top was signed off only in part. The release run of ``make
+  signoff`` covers both.
 - The drc check of the sign-off command runs its deck on a sample of each
-  die's windows.
+  die's windows (152 of the closure top's 756).
