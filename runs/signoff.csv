@@ -27,19 +27,50 @@ qfm_merge,setup_slack_ns,0.02188
 qfm_merge,synth_cells,24049
 qfm_merge,timed_endpoints,44370
 qfm_merge,wire_length_um,264010
+qfm_merge_eco,bench_input_rate_pct,100
+qfm_merge_eco,bench_owner_latency_cycles,5
+qfm_merge_eco,cell_area_um2,6147.67
+qfm_merge_eco,core_area_um2,10850
+qfm_merge_eco,die_area_um2,11076.1
+qfm_merge_eco,eco_instance_share,0.00665668
+qfm_merge_eco,excepted_endpoints,0
+qfm_merge_eco,exceptions,2
+qfm_merge_eco,hold_slack_ns,0.005433
+qfm_merge_eco,period_ns,1.25
+qfm_merge_eco,power_mw,13.6226
+qfm_merge_eco,setup_slack_ns,0.012882
+qfm_merge_eco,synth_cells,23815
+qfm_merge_eco,timed_endpoints,44370
+qfm_merge_eco,wire_length_um,264022
 qfm_top,bench_input_rate_pct,100
 qfm_top,bench_owner_latency_cycles,5
-qfm_top,cell_area_um2,1515.11
-qfm_top,core_area_um2,70155.5
-qfm_top,die_area_um2,70873.1
+qfm_top,cell_area_um2,1330.12
+qfm_top,core_area_um2,69584.5
+qfm_top,die_area_um2,70299.2
 qfm_top,die_aspect,4
 qfm_top,excepted_endpoints,356
 qfm_top,exceptions,12
-qfm_top,hold_slack_ns,0.007587
+qfm_top,hold_slack_ns,0.006908
 qfm_top,max_delays_ns,1.25
 qfm_top,period_ns,1.25
-qfm_top,power_mw,151.387
-qfm_top,setup_slack_ns,-0.08181
-qfm_top,synth_cells,3661
-qfm_top,timed_endpoints,8518
-qfm_top,wire_length_um,316671
+qfm_top,power_mw,154.346
+qfm_top,setup_slack_ns,0.038395
+qfm_top,synth_cells,3642
+qfm_top,timed_endpoints,8478
+qfm_top,wire_length_um,298913
+qfm_top_eco,bench_input_rate_pct,100
+qfm_top_eco,bench_owner_latency_cycles,5
+qfm_top_eco,cell_area_um2,1330.12
+qfm_top_eco,core_area_um2,69584.5
+qfm_top_eco,die_area_um2,70299.2
+qfm_top_eco,die_aspect,4
+qfm_top_eco,excepted_endpoints,356
+qfm_top_eco,exceptions,12
+qfm_top_eco,hold_slack_ns,0.006908
+qfm_top_eco,max_delays_ns,1.25
+qfm_top_eco,period_ns,1.25
+qfm_top_eco,power_mw,154.332
+qfm_top_eco,setup_slack_ns,0.038395
+qfm_top_eco,synth_cells,3642
+qfm_top_eco,timed_endpoints,8478
+qfm_top_eco,wire_length_um,298913

@@ -67,6 +67,41 @@ proc write_summary {before after drc} {
   close $file
 }
 
+# -----------------------------------------------------------------------------
+# Router markers left by the detailed route
+# -----------------------------------------------------------------------------
+
+# The clean release build of commit cec62a0 ended its detailed route with two
+# M3 markers, a short and a spacing miss, each between a signal net and a
+# VSS via stack from the M2 rails up to an M7 strap in the north band. The
+# signal nets named in the route's marker report lose their wires here and
+# are routed again with every other net in place.
+proc marker_nets {report} {
+  global block
+  set nets {}
+  if {![file exists $report]} {
+    utl::error FLW 196 "no marker report $report from the detailed route"
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:(\S+)} $sources] {
+        if {[string match net:* $source]} {
+          continue
+        }
+        set net [$block findNet $source]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+          dict set nets $source $net
+        }
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+set marked [marker_nets [file join $reports 5_2_route_drc.rpt]]
+utl::info FLW 197 "[dict size $marked] signal nets at router markers: [dict keys $marked]"
+
 set target [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 set routed_spef [file join $build 5_2_route.spef]
 read_extracted $routed_spef
@@ -77,7 +112,7 @@ foreach entry [lrange $before 0 9] {
 }
 
 # Nothing to repair: the routed database passes on unchanged.
-if {[llength $before] == 0} {
+if {[llength $before] == 0 && [dict size $marked] == 0} {
   save_stage 5_3_eco.odb
   file copy -force $routed_spef [file join $build 5_3_eco.spef]
   write_summary $before $before -
@@ -101,8 +136,10 @@ set instances_before {}
 foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] [$inst getLocation]
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin 10
-detailed_placement
+if {[llength $before] > 0} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin 10
+  detailed_placement
+}
 
 # A net keeps its old wire through a buffer insertion, so every net at a new
 # or moved cell loses its wire and is routed again.
@@ -125,6 +162,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $marked]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -144,12 +182,15 @@ if {[dict size $touched] == 0} {
   exit
 }
 
-# A fresh global route gives the changed nets their guides. The other nets
-# keep their detailed wires.
+# The changed nets alone get new guides from the global router, and the
+# other nets keep their detailed wires and guides.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 foreach {layer adjustment} $band_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+dict for {name net} $touched {
+  grt::add_net_to_route $net
 }
 global_route -congestion_iterations 50
 
@@ -161,6 +202,9 @@ set_thread_count 4
 detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] \
   -droute_end_iter $route_iterations -verbose 1
 set drc [drt::detailed_route_num_drvs]
+if {$drc > 0} {
+  utl::warn FLW 198 "$drc router markers remain after the repair route"
+}
 check_antennas -report_file [file join $reports 5_3_antennas.rpt]
 if {![design_is_routed]} {
   utl::error FLW 193 "the design has unrouted nets after the repair"
