@@ -12,82 +12,94 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 ## Status
 
-This is the closure pass after the first full pass. The design is **not
-signed off**, and release 1.0 is not named: one `make signoff` from a clean
-checkout has not finished. It was started on commit 19375e3 and had reached
-the top's detailed routing and the ECO's routing when the session's work
-stopped, so none of its figures exists. The figures below come from the runs
-named in each row.
+The design is **not signed off**, and release 1.0 is not named. The clean
+run "release 1" gave SIGNOFF PASS for both partitions. The top failed
+routing and lvs on two router markers at VSS via stacks in the north band
+and, with the merge ECO, the record check, whose rows were missing or from
+the first full pass. The repair stage now reroutes the nets at router
+markers (routing and lvs pass on that run's database in a scratch run), the
+records are written, and a second clean run ("release 2", commit 936a281)
+was started on those changes.
 
-| Level | Verdict | Run | Setup, func SS | Hold, FF | Cells |
-|---|---|---|---|---|---|
-| qfm_bank | SIGNOFF PASS, `--release` | flow of c5b648b, frozen RTL | +20.0 ps | +6.1 ps | 23,406 placed (21,932 synthesized) |
-| qfm_merge | SIGNOFF PASS, `--release` | flow of c5b648b, frozen RTL | +13.8 ps | +5.4 ps | 30,045 placed (24,049 synthesized) |
-| qfm_top | not signed off: `--only timing,layout,decks` passes 15 checks (drc, lvs, ir, routing, slack among them) and fails electrical (2 slew pins) | top of commit 19375e3 on the partitions above, scratch build | +26.6 ps | +3.4 ps | 3,608 synthesized |
-| qfm_merge ECO | SIGNOFF FAIL (routing: 5 M3 markers; record) | ECO on the first pass's merge database | met | met | 2 cells added, 0.005% |
-| qfm_top ECO | not run to a verdict | | | | |
+The figures below come from one `make signoff` on a clean clone of commit
+cec62a0, with an empty build folder and an empty HOME (run "release 1",
+188 minutes, `runs/release.rst`). That target builds every level and
+the ECO from the RTL, runs `signoff run --release` on each configuration,
+the scan shift simulation on the final databases, the own target checks,
+flat timing of the frozen and of the ECO design, and `make handoff`.
 
-Closed in this pass:
+| Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
+|---|---|---|---|---|---|---|---|
+| `qfm_bank` | SIGNOFF PASS | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
+| `qfm_merge` | SIGNOFF PASS | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
+| `qfm_top` | SIGNOFF FAIL (routing, lvs, record) | +38.4 ps | +6.9 ps | +29.1 ps | 0.92% / 0.76% | 154.3 mW | 3,642 / 7,890 |
+| `qfm_merge_eco` | SIGNOFF FAIL (record) | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
+| `qfm_top_eco` | not run | n/a | n/a | n/a | n/a / n/a | n/a | n/a / n/a |
 
-- Both partitions at the outline that `make outline` gives for the frozen
-  netlists (bank 95.688 x 104.49 um, merge 106.002 x 104.49 um, die 530.28
-  x 132.57 um, 70,300 um2), which puts the merge partition back in its
-  utilization band, each signed off in a whole `--release` run
-  (`runs/closure_partitions.rst`).
-- The merge partition's growth: 7,633 of its 9,685 hold cells sat on SI
-  pins, because chains stepped between the candidate FIFOs' gated clock
-  trees. Chains now stay on one gated clock, and the merge partition places
-  30,045 cells instead of 37,034 (`runs/partition_growth.rst`).
-- The bank's clock slew: 34.04 ps at TT against 60 ps (was 59.98 ps).
-- The scan outputs in func: the top holds `scan_out[19:0]` at 0 outside
-  test mode, the bench asserts it, and the -81.8 ps path is gone
+Own checks of the same run: the scan shift simulation passed on the final databases of all three levels (3 SCAN PASS lines, and its protocol check failed as intended on a 1250 ps clock); all 8 flat timing items of the frozen design passed (setup and hold at SS and FF in func and shift), and the 4 sessions of the ECO's flat timing failed on the top ECO's missing netlist; every own target check passed; `make handoff` wrote every view.
+
+Closed in the closure pass:
+
+- Every level at the outline that `make outline` gives for the frozen
+  netlists: bank 95.688 x 104.49 um, merge 106.002 x 104.49 um, die 530.28 x
+  132.57 um (70,299 um2, four times as long as tall), with the merge
+  partition at 52.83% after scan stitching (`runs/closure_partitions.rst`).
+- The merge partition's growth: scan chains stay on one gated clock, which
+  took its hold cells from 9,685 to 2,682 and its placed cells from 37,034
+  to 30,045 (`runs/partition_growth.rst`). The bank's clock slew is 34.04 ps
+  at TT against 60 ps.
+- The top's power grid (M8 and M9 mostly metal, M7 at the partitions' pitch
+  over them, cut pitch on every via array, feed points under the bump pads)
+  and its DRC (`runs/top_power_grid.rst`).
+- Top routing: M7 keep-outs over the partitions' edge pins, band repeaters
+  on the long partition links and on the partitions' scan output links, and
+  a repair stage that reroutes the nets at any router marker
+  (`runs/top_routing.rst`, `runs/release.rst`).
+- Scan ports in func: the top holds both ends of the partition chains at 0
+  outside test mode, so they carry no func path, without a timing exception
   (`runs/top_scan_outputs.rst`).
-- The top's grid redesign (M8 and M9 mostly metal, M7 at the partitions'
-  pitch, cut pitch on every connection), estimated at 0.93% (VDD) and
-  0.78% (VSS) on the first pass's routed top (`runs/top_power_grid.rst`),
-  the M7 keep-outs over the partitions' edge pins that remove the M6
-  shorts, and bus repeaters with a routed slew repair stage
-  (`runs/top_routing.rst`).
-- The ECO sources (patches in `eco/`, `make eco-rtl`, `eco-synth`,
-  `eco-bench`, `eco-bench-frozen`), the physical ECO scripts (`flow/eco`),
-  the ECO sign-off configurations, `make handoff` and
-  `doc/integration.rst`.
+- The ECO "opposite facing never merges" on the routed merge partition: two
+  cells added, a mending route to zero router markers, its own sign-off
+  configurations for the partition and for the top (`runs/eco_merge.rst`).
+- Hand-off views of every level and of the ECO partition (`make handoff`),
+  and the integration notes (`doc/integration.rst`).
 
-Open:
+Open and known weaknesses:
 
-- The top: 2 pins over the 320 ps slew limit at SS (worst 350.1 ps on
-  `wire6079/A`), which the routed repair stage did not reduce. Its function, logic and
-  project checks were not run on this build. Static IR drop now passes at 0.91% (VDD) and 0.76% (VSS),
-  routing and lvs are clean, slack passes in both modes at both corners.
-- The ECO's sign-off ran on the first pass's merge database only; its
-  routing check found 5 M3 markers around the new cells, and its figures
-  are not recorded yet. The top with the ECO partition has no verdict.
-- Flat timing, the scan shift simulation and the own target scripts have
-  not run on the closure pass's databases; their last figures are those of
-  the first pass (commit 7589465).
-- One `make signoff` from a clean checkout, and `signoff run --release` of
-  every configuration: only the partitions have passed it.
-- Weakness W2 stays open with its reason in the specification (section
-  5.2), and issue case 3 of the second review has no block-side guard.
+- The verdicts of release 2, and with them release 1.0.
+- The top with the ECO partition was not signed off in release 1, because
+  the make target runs it only after the merge ECO passes, so the ECO's
+  flat timing stopped on the missing netlist.
+- Weakness W2 stays open with its reason (specification, section 5.2). The
+  surviving mutants are listed with their reasons in the design review
+  (section 5): 2 of 30 at the top, 1 of 30 and 1 of 20 in the bank, 2 of 20
+  in the merge partition.
+- The top's DRC deck runs on a sample of its windows, as sign-off samples a
+  die of this size. The memories have typical-only timing views, so paths
+  through them are estimates.
+- The lock check compares the project with the locked limits kept outside
+  the repository, so in a clean clone it reads N/A; `signoff lock` in the
+  working copy reads LOCK PASS.
 
 ## Targets and results
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5%
-OCV, from `signoff`. Figures near the memories rest on their typical-only
-views and are estimates.
+OCV, from `signoff` in the release run. Figures near the memories rest on
+their typical-only views and are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +26.6 ps | `signoff` slack |
-| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +3.4 ps at FF | `signoff` slack |
-| Input rate | at least 99% | 100.00% (frozen and ECO) | bench run `workload` |
-| Owner lookup | at most 6 cycles | 5 cycles (frozen and ECO) | bench run `workload` |
-| Die area | 69,600 to 71,000 um2 | 70,300 um2 (530.28 x 132.57 um, ratio 4.000) | outline |
-| Utilization, final | 55% bank, 52% merge at placement | 58.2% and 59.6% after the tree and repairs | `signoff` placement |
-| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps | `signoff` clocks |
-| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.91% (VDD) and 0.76% (VSS) at 154 mW; sum with the bank 2.11% | `signoff` ir |
-| ECO share | under 3% of instances | 2 cells added of 37,035 (0.005%) | ECO frozen check |
-| DRC, LVS | clean | partitions clean; top drc and lvs clean (was 18,837 V6 markers and one short) | `signoff` drc, lvs |
+| Target | Limit | Frozen design | ECO | Check |
+|---|---|---|---|---|
+| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +38.4 ps | merge +12.9 ps | `signoff` slack |
+| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +6.9 ps at FF | merge +5.4 ps | `signoff` slack |
+| Flat timing | 0 | setup +41.0 ps SS, hold +5.4 ps FF | not run | `make flat-timing` |
+| Input rate | at least 99% | 100% | 100% | bench run `workload` |
+| Owner lookup | at most 6 cycles | 5 cycles | 5 cycles | bench run `workload` |
+| Die area | 69,600 to 71,000 um2 | 70,299 um2 (530.28 x 132.57 um) | same | `signoff` placement |
+| Utilization after scan | 55% bank, 52% merge, within 1 point | 54.42%, 52.83% | same | `make targets` |
+| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 21.06 ps | merge 41.68 ps | `signoff` clocks |
+| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.92%; sum 2.12% (VDD) | merge 0.62% | `signoff` ir, `make targets` |
+| ECO share | under 3% of instances | | 2 cells added (0.0067%) | `signoff` goals |
+| DRC, LVS | clean | partitions clean; top drc clean, lvs one short | clean | `signoff` drc, lvs |
 
 ## Use
 
