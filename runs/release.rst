@@ -23,7 +23,8 @@ Run       Commit   Time          Result
 release 1 cec62a0  188 minutes   bank and merge PASS; top FAIL (routing, lvs,
                                  record); merge ECO FAIL (record); top ECO and
                                  ECO flat timing not run
-release 2 936a281  running       started on the repair stage and the records
+release 2 936a281  221 minutes   every configuration SIGNOFF PASS with
+                                 --release; own checks pass (section 3)
 ========= ======== ============= ==============================================
 
 2. Release 1 and what it changed
@@ -74,4 +75,41 @@ below.
 3. Release 2
 ============
 
-Release 2 was running when this record was written.
+Release 2 ran on the repair stage and the records above. Its top ended the
+detailed route with the same two markers as release 1, and the repair
+stage then logged the lines below.
+
+.. code-block:: text
+
+   [INFO FLW-0197] 2 signal nets at router markers: _2851_ scan_en_tree_0_62
+   [INFO FLW-0192] 0 cells added, 0 moved, 2 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The verdicts of ``signoff run --release`` are listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS qfm_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qfm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qfm_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+lock reads N/A because the clean clone has no locked limits beside it;
+``signoff lock`` in the working copy read LOCK PASS. The top's worst func
+setup at SS is +38.3 ps and its worst hold at FF +7.5 ps, and the top reads
+0.915% (VDD) and 0.761% (VSS) of static drop at 154.3 mW, 2.116% and
+1.949% in sum with the bank (``make targets``).
+
+``make signoff`` ended with exit code 0. The scan shift simulation passed
+through every chain of the three levels' final databases, every own target
+check passed, and flat timing passed at every mode and corner for the frozen
+design and for the ECO, as listed below. ``make handoff`` wrote every view.
+
+.. code-block:: text
+
+   PASS flat_timing qfm_top func SS setup: worst slack 0.0405 ns
+   PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+   PASS flat_timing qfm_top shift SS setup: worst slack 1.0175 ns
+   ECO: PASS flat_timing qfm_top func SS setup: worst slack 0.0406 ns
+   ECO: PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns

@@ -47,3 +47,5 @@ top_routing run 3,qfm_top,5_2_route (channel columns),-47.5,,23.9,0,0,
 eco_merge so_4,qfm_merge_eco,6_final (first pass database; neighbours to router; 6 corner-spacing markers; 1 M3.S.6),0.0,0.0,,0,6,
 so_topt scan-out band repeaters,qfm_top,6_final scratch (19375e3 placement; 2310 band repeaters; electrical PASS; signoff --only timing),2.6,0.0,3.6,0,0,
 eco_merge so_ecot,qfm_merge_eco,6_final scratch (closure merge database; mend stage; routing and drc PASS; 2 cells added),12.9,0.0,5.4,0,0,
+release 2 936a281,qfm_top,6_final (make signoff clean; all five configurations SIGNOFF PASS --release),38.3,0.0,7.5,0,0,
+release 1 cec62a0,qfm_top,6_final (make signoff clean; top routing/lvs 2 M3 markers; records missing),38.4,0.0,6.9,0,2,

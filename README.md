@@ -12,31 +12,30 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not named. The clean
-run "release 1" gave SIGNOFF PASS for both partitions. The top failed
-routing and lvs on two router markers at VSS via stacks in the north band
-and, with the merge ECO, the record check, whose rows were missing or from
-the first full pass. The repair stage now reroutes the nets at router
-markers (routing and lvs pass on that run's database in a scratch run), the
-records are written, and a second clean run ("release 2", commit 936a281)
-was started on those changes.
+**Release 1.0** is commit 936a281. Every level of the frozen design and of
+the ECO reads SIGNOFF PASS in `signoff run --release`, and the scan shift,
+the own target checks, flat timing of both designs and `make handoff` pass,
+all in the one clean run below. The lock check compares the project with
+locked limits kept outside the repository, so in the clean clone it reads
+N/A; `signoff lock` in the working copy reads LOCK PASS.
 
 The figures below come from one `make signoff` on a clean clone of commit
-cec62a0, with an empty build folder and an empty HOME (run "release 1",
-188 minutes, `runs/release.rst`). That target builds every level and
+936a281, with an empty build folder and an empty HOME (run "release 2",
+221 minutes, `runs/release.rst`). That target builds every level and
 the ECO from the RTL, runs `signoff run --release` on each configuration,
 the scan shift simulation on the final databases, the own target checks,
-flat timing of the frozen and of the ECO design, and `make handoff`.
+flat timing of the frozen and of the ECO design, and `make handoff`. Later
+commits change only the README and the run records.
 
 | Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
 |---|---|---|---|---|---|---|---|
 | `qfm_bank` | SIGNOFF PASS | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
 | `qfm_merge` | SIGNOFF PASS | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
-| `qfm_top` | SIGNOFF FAIL (routing, lvs, record) | +38.4 ps | +6.9 ps | +29.1 ps | 0.92% / 0.76% | 154.3 mW | 3,642 / 7,890 |
-| `qfm_merge_eco` | SIGNOFF FAIL (record) | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
-| `qfm_top_eco` | not run | n/a | n/a | n/a | n/a / n/a | n/a | n/a / n/a |
+| `qfm_top` | SIGNOFF PASS | +38.3 ps | +7.5 ps | +28.3 ps | 0.92% / 0.76% | 154.3 mW | 3,642 / 7,890 |
+| `qfm_merge_eco` | SIGNOFF PASS | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
+| `qfm_top_eco` | SIGNOFF PASS | +38.3 ps | +7.5 ps | +28.3 ps | 0.91% / 0.76% | 154.3 mW | 3,642 / 7,890 |
 
-Own checks of the same run: the scan shift simulation passed on the final databases of all three levels (3 SCAN PASS lines, and its protocol check failed as intended on a 1250 ps clock); all 8 flat timing items of the frozen design passed (setup and hold at SS and FF in func and shift), and the 4 sessions of the ECO's flat timing failed on the top ECO's missing netlist; every own target check passed; `make handoff` wrote every view.
+Own checks of the same run, which `make signoff` ended with exit code 0 after 221 minutes: the scan shift simulation passed through every chain of the final databases of all three levels, and its protocol check failed as intended on a 1250 ps clock. Every own target check passed (utilization 54.42% and 52.83% after scan, SLVT shares, channels, clock trees, IR drop in sum 2.116% VDD and 1.949% VSS). Flat timing passed all 16 items, frozen and ECO, setup and hold at SS and FF in func and shift (frozen: setup +40.5 ps func SS, hold +5.4 ps func FF; ECO: +40.6 ps and +5.4 ps). `make handoff` wrote every view of the three levels and of the ECO partition.
 
 Closed in the closure pass:
 
@@ -66,20 +65,19 @@ Closed in the closure pass:
 
 Open and known weaknesses:
 
-- The verdicts of release 2, and with them release 1.0.
-- The top with the ECO partition was not signed off in release 1, because
-  the make target runs it only after the merge ECO passes, so the ECO's
-  flat timing stopped on the missing netlist.
-- Weakness W2 stays open with its reason (specification, section 5.2). The
-  surviving mutants are listed with their reasons in the design review
+- Weakness W2 stays open with its reason (specification, section 5.2): with
+  the age evictor on, a 4-bit stamp can alias, so a resident can outlive
+  its age limit.
+- The surviving mutants are listed with their reasons in the design review
   (section 5): 2 of 30 at the top, 1 of 30 and 1 of 20 in the bank, 2 of 20
-  in the merge partition.
+  in the merge partition and in the merge ECO.
 - The top's DRC deck runs on a sample of its windows, as sign-off samples a
   die of this size. The memories have typical-only timing views, so paths
-  through them are estimates.
-- The lock check compares the project with the locked limits kept outside
-  the repository, so in a clean clone it reads N/A; `signoff lock` in the
-  working copy reads LOCK PASS.
+  through them are estimates. The static IR solver draws each partition's
+  current at one point of every pin.
+- The top's repair stage rerouted the two nets at the detailed route's
+  markers at VSS via stacks in the north band; the rows under those strap
+  pairs stay a place where the router can leave markers.
 
 ## Targets and results
 
@@ -89,17 +87,16 @@ their typical-only views and are estimates.
 
 | Target | Limit | Frozen design | ECO | Check |
 |---|---|---|---|---|
-| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +38.4 ps | merge +12.9 ps | `signoff` slack |
-| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +6.9 ps at FF | merge +5.4 ps | `signoff` slack |
-| Flat timing | 0 | setup +41.0 ps SS, hold +5.4 ps FF | not run | `make flat-timing` |
+| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +38.3 ps | merge +12.9 ps, top +38.3 ps | `signoff` slack, func SS |
+| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +7.5 ps | merge +5.4 ps, top +7.5 ps | `signoff` slack, func FF |
 | Input rate | at least 99% | 100% | 100% | bench run `workload` |
 | Owner lookup | at most 6 cycles | 5 cycles | 5 cycles | bench run `workload` |
-| Die area | 69,600 to 71,000 um2 | 70,299 um2 (530.28 x 132.57 um) | same | `signoff` placement |
-| Utilization after scan | 55% bank, 52% merge, within 1 point | 54.42%, 52.83% | same | `make targets` |
-| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 21.06 ps | merge 41.68 ps | `signoff` clocks |
-| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.92%; sum 2.12% (VDD) | merge 0.62% | `signoff` ir, `make targets` |
-| ECO share | under 3% of instances | | 2 cells added (0.0067%) | `signoff` goals |
-| DRC, LVS | clean | partitions clean; top drc clean, lvs one short | clean | `signoff` drc, lvs |
+| Die area | 69,600 to 71,000 um2 | 70,299 um2 (530.28 x 132.57 um) | same outline | `signoff` placement, goals |
+| Utilization after scan | 55% bank, 52% merge, within 1 point | 54.42%, 52.83% | outline and cells kept | `make targets` |
+| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 21.06 ps | merge 41.68 ps | `signoff` clocks, TT |
+| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.92% (VDD); top and bank 2.12% (VDD), 1.95% (VSS) | merge 0.62%, top 0.91% | `signoff` ir, `make targets` |
+| ECO share | under 3% of instances | | 2 cells added of 30,045 (0.0067%) | `signoff` goals |
+| DRC, LVS, routing | clean | clean at every level | clean | `signoff` drc, lvs, routing |
 
 ## Use
 
