@@ -124,10 +124,18 @@ ID    Severity  Failing case                                 Fix or reason for n
 W1    medium    With the age evictor off, residents 16       The epoch timer stops while the age          Run ``idle``, which failed before the fix.
                 epochs old alias the drain epoch through     evictor is off, so stamps age only by
                 the 4-bit stamp and survive an idle drain.   drains.
-W2    minor     With the age evictor on and sustained input  Not fixed. No sweep bound can remove it,     Open. No run covers it; its consequence
-                to one bank, a sweep can take longer than    and a per-way drain mark would add about     (one extra drain of life for the aliased
-                16 epochs, and an aliased resident survives  3% to each bank and move the die past the    resident) is given in specification 5.2.
-                a drain.                                     outline goal set at freeze.
+W2    minor     With the age evictor on and sustained input  Not fixed, because a per-way drain mark      Bank bench ``make age-bench``. Run
+                to one bank, the sweep can miss the 16 - L   would add about 3% to each bank and move     ``alias`` (limit 15, shift 0): 6 of 8
+                epochs in which a resident reads as          the die past the outline goal set at         residents survive a drain. Runs
+                expired. The resident then reads as young    freeze. Bounded instead (specification       ``bound_idle`` and ``bound_input``: worst
+                again and survives a drain that starts 16    5.2). An operation takes at most 37          stay 1,216 and 5,361 cycles against
+                epochs after its insert.                     cycles under input, a sweep at most          bounds of 1,988 and 15,940. Runs
+                                                             11,842 cycles, so the programming rule       ``region`` and ``region_miss`` at limit 4,
+                                                             (16 - L) x 2^(8+s) >= 11,842 removes the     shift 2: no wrap. ``region_miss`` at
+                                                             alias under sustained input. A survivor      limit 5, shift 2 and ``region`` at limit
+                                                             leaves within L x 2^(8+s) + 964 cycles       15, shift 0 fail on stamp wraps as
+                                                             without input and + 11,844 under input.      intended. The reset value of AGE lies
+                                                                                                          outside the region, so W2 stays open.
 W3    minor     The hash-change drain with one pulse of      The pulse is repeated every 1024 cycles      Message model (``make model-faults``).
                 ``ord_drain`` never ends when a lookup       until the empty flags read empty.            Run ``config``.
                 inserts after the pulse.

@@ -273,25 +273,98 @@ it. Residents inserted during the drain stay.
 The 4-bit stamp can alias a resident that is 16 or more epochs old with the
 drain epoch. While the age evictor is off, the epoch timer is stopped and the
 epoch advances only at drains, so every resident is at most one drain old and
-never aliases. While it is on, the evictor removes a resident once it is
-``cfg_age_limit`` epochs old, provided the sweep visits its set within the
-remaining epochs. Under sustained input to one bank the evictor gets one slot
-in 19 cycles (16 cycles kept out, the issue, and the two cycles that the
-previous operation spends in B1 and B2), so a full sweep can take several epochs at the shortest epoch of
-256 cycles. A resident that then reaches 16 epochs aliases, survives a drain
-and leaves with later input or a later drain. This is a known weakness of the
-4-bit stamp.
+never aliases. While it is on, a resident reads as expired for the 16 - L
+epochs from the L-th to the 16th epoch advance after its insert, where L is
+``cfg_age_limit``. The evictor removes it only if the sweep reaches its set
+within that window. A resident that the sweep misses reads as young again,
+and if a drain starts exactly 16 epochs after its insert, its stamp equals
+the drain epoch and it survives the drain. This is weakness W2 of the 4-bit
+stamp. It is not fixed, and the bounds below limit it.
 
-The weakness is not fixed. No bound on the sweep removes it, because the
-sweep cannot visit every set within one epoch: at the shortest epoch of 256
-cycles and an age limit of 15, an expired resident aliases one epoch after
-it expires, while a sweep of 64 sets with up to four evictions each takes
-960 cycles with no input at all (one operation every 3 cycles). A per-way
-mark, set on every way at a drain's start and cleared at insert, removes the
-alias for drains. It needs 256 flops and their select and write logic in
-each bank, about 160 um2 or 3% of the bank's synthesized area by estimate,
-which would move the die past the 71,000 um2 that the outline allows at
-freeze, or the bank's utilization past its one-point band.
+An eviction operation takes 3 cycles when no lookup is offered. Under a
+lookup offered in every cycle, 18 lookups are taken between two operations,
+two while the operation is in B1 and B2 and 16 while it is kept out, so an
+operation takes 19 cycles. Each of those lookups that misses to a full set
+stalls B1 and B2 for one cycle, which gives at most 37 cycles. The sweep
+reaches a resident within 320 operations of its expiry. These are the
+operation in flight, the 63 other sets with at most four evictions and one
+move-on each, and at most three lower ways of its own set before it. Two
+more cycles pass before the registered epoch and stamp mask show the
+expiry. The sweep times are listed below. They hold while the candidate
+queue has room, because a B2 stall for queue space also stops the sweep
+while the epoch timer runs on.
+
+=============================== ================ ================
+Input to the bank               Operation        Sweep time
+=============================== ================ ================
+none                            3 cycles         962 cycles
+every cycle, no full-set miss   19 cycles        6,082 cycles
+every cycle, full-set misses    at most 37       11,842 cycles
+=============================== ================ ================
+
+The alias cannot arise while the sweep time fits in the expired window,
+that is while (16 - L) x 2^(8+s) is at least the sweep time, with s the
+``AGE.shift`` field. Under sustained input to one bank the programming rule
+is therefore (16 - L) x 2^(8+s) >= 11,842 cycles. Under sustained input
+there is no drain, since the idle drain needs a quiet input and the
+hash-change drain stops it. The largest age limit for each shift is listed
+below. The reset value of AGE (limit 4, shift 0) lies outside the region
+under sustained input.
+
+=========== =========== ================== ============================ ========
+AGE.shift   Epoch       Sustained input    Sustained input, no          No input
+                                           full-set miss
+=========== =========== ================== ============================ ========
+0           256         none               none                         12
+1           512         none               4                            14
+2           1,024       4                  10                           15
+3           2,048       10                 13                           15
+4           4,096       13                 14                           15
+5           8,192       14                 15                           15
+6, 7        16,384 and  15                 15                           15
+            32,768
+=========== =========== ================== ============================ ========
+
+A resident that survives a drain through the alias has the drain epoch as
+its stamp. It reads 0 epochs old at the drain and expires at the L-th epoch
+advance after it, at most L x 2^(8+s) cycles after the ``ord_drain``
+pulse. A later drain before then removes it, since that drain's epoch is not
+its stamp. Once expired, it leaves as a single on ``cand_`` within the
+sweep time and 2 cycles more, while its setting lies in the region of the
+input that follows. The bound on its stay after the drain is then as
+listed below.
+
+================================== ===========================================
+Input after the drain              Stay after the ``ord_drain`` pulse
+================================== ===========================================
+none, L and s in the no-input      L x 2^(8+s) + 964 cycles (1,988 cycles at
+region                             the reset value of AGE)
+none, shift 0 with limit 13, 14    8,388, 12,740 and 53,956 cycles, and
+or 15, and shift 1 with limit 15   25,028 cycles
+sustained, in the region           L x 2^(8+s) + 11,844 cycles
+sustained, outside the region      no bound from the evictor
+================================== ===========================================
+
+Without input, nothing is inserted, and a sweep lap that overruns a window
+of W cycles must make at least W/3 - 66 evictions. At most 255 other
+residents can be evicted, so at shift 0 with limit 13 to 15 and at shift 1
+with limit 15 the resident wraps at most 1, 2, 12 and 2 more times, each
+adding 16 epochs. Under sustained input outside the region, lookups can fill
+the sets ahead of the sweep with residents that expire before it arrives,
+so every lap can overrun the window. The resident then leaves when a lookup
+hits it, when a miss to its full set evicts it, or at the next drain whose
+epoch is not its stamp, which is every drain except one that starts a
+multiple of 16 epochs after its insert.
+
+A per-way mark, set on every way at a drain's start and cleared at insert,
+would remove the alias for drains. It needs 256 flops and their select and
+write logic in each bank, about 160 um2 or 3% of the bank's synthesized area
+by estimate, which would move the die past the 71,000 um2 that the outline
+allows at freeze, or the bank's utilization past its one-point band. Inside
+the region of the programming rule, no alias arises without it under
+sustained input to one bank. Input that stops and starts can bring drains,
+each of which also advances the epoch and can shorten the window, and that
+case is not bounded here.
 
 5.3 Candidate queue
 -------------------
