@@ -46,6 +46,22 @@ $(eval $(call eco_stage,eco_4_timing,eco_4_repair_place.odb,repair.tcl,\
 $(eval $(call eco_stage,eco_4_repair,eco_4_repair.odb,route.tcl,$(ECO_MERGE)/eco_4_repair_place.odb))
 $(eval $(call eco_stage,eco_5_mend,eco_5_mend.odb,mend.tcl,$(ECO_MERGE)/eco_4_repair.odb))
 
+# The patch stage's proof, seen to fail on a bad patch: patch_fault.tcl runs
+# the stage in a scratch folder with its first added cell inverted, and the
+# target passes only when the stage stops with FLW-0205.
+ECO_FAULT := $(BUILD)/eco/patch_fault
+
+.PHONY: eco-patch-fault
+eco-patch-fault: $(ECO_MERGE)/eco_0_netlist.odb
+	@rm -rf $(ECO_FAULT)
+	@mkdir -p $(ECO_FAULT)
+	cp $(ECO_MERGE)/eco_0_netlist.odb $(ECO_FAULT)/
+	-@LEVEL=qfm_merge BUILD_DIR=$(ECO_FAULT) SDC=$(ECO_SDC) ECO_FROZEN_DB=$(ECO_FROZEN) \
+	  ECO_NETLIST=$(ECO_MERGE)/1_synth.v STAGE=eco_1_patch \
+	  $(ECO_OPENROAD) $(ECO_FLOW)/patch_fault.tcl > $(ECO_FAULT)/patch.log 2>&1
+	@grep -E '^FAULT |FLW-0205' $(ECO_FAULT)/patch.log
+	@grep -q '^FAULT ' $(ECO_FAULT)/patch.log && grep -q 'FLW-0205' $(ECO_FAULT)/patch.log
+
 # The frozen finish stage fills, streams and extracts the ECO database as it
 # does the frozen one, from 5_2_route.odb in its own folder.
 $(ECO_MERGE)/6_final.inputs: $(ECO_MERGE)/eco_5_mend.odb $(ECO_PNR)/finish.tcl $(ECO_SETTINGS) pnr-force

@@ -105,9 +105,17 @@ handoff-merge: gds-merge views-merge
 handoff-top: gds-top views-top
 	$(call handoff_views,qfm_top,$(BUILD)/qfm_top,$(HANDOFF)/qfm_top)
 
-# eco-merge builds the ECO database and its views in build/eco/qfm_merge.
-handoff-eco: eco-merge
+# eco-merge builds the ECO database and its views in build/eco/qfm_merge,
+# eco-top-gds the top's GDS with the ECO partition in build/eco/qfm_top. The
+# routed ECO database goes with the views, as ODB and as the DEF that the
+# finish stage streamed.
+handoff-eco: eco-merge eco-top-gds
 	$(call handoff_views,qfm_merge,$(BUILD)/eco/qfm_merge,$(HANDOFF)/eco/qfm_merge)
+	cp $(BUILD)/eco/qfm_merge/6_final.odb $(HANDOFF)/eco/qfm_merge/qfm_merge.odb
+	cp $(BUILD)/eco/qfm_merge/stream/6_final.def $(HANDOFF)/eco/qfm_merge/qfm_merge.def
+	@rm -rf $(HANDOFF)/eco/qfm_top
+	@mkdir -p $(HANDOFF)/eco/qfm_top
+	cp $(BUILD)/eco/qfm_top/6_final.gds $(HANDOFF)/eco/qfm_top/qfm_top.gds
 
 handoff: handoff-bank handoff-merge handoff-top handoff-eco
 
