@@ -3,9 +3,9 @@
 # =============================================================================
 
 # The patch stage is sourced as it stands. Once cones.tcl is loaded, the
-# proof of the patch is wrapped so that the first added cell takes the
-# complementary function just before the proof, which must then stop the
-# stage with FLW-0205.
+# final proof of the patch (folder proof/check) is wrapped so that the first
+# added cell takes the complementary function just before it, which must
+# then stop the stage with FLW-0205.
 set complements {
   AND2 OR2  OR2 AND2  NAND2 NOR2  NOR2 NAND2  AND3 OR3  OR3 AND3
   NAND3 NOR3  NOR3 NAND3  XOR2 XNOR2  XNOR2 XOR2  BUF INV  INV BUF
@@ -37,10 +37,12 @@ proc source {args} {
     rename cone_prove flow_cone_prove
     proc cone_prove {folder pairs liberty} {
       global added
-      if {[llength $added] == 0} {
-        error "the patch added no cell to invert"
+      if {[file tail $folder] eq "check"} {
+        if {[llength $added] == 0} {
+          error "the patch added no cell to invert"
+        }
+        swap_to_complement [lindex $added 0]
       }
-      swap_to_complement [lindex $added 0]
       return [flow_cone_prove $folder $pairs $liberty]
     }
   }
