@@ -328,17 +328,113 @@ The deck ran on 36 of the die's 121 windows. The ECO adds 2 cells, 0.0067%
 of the frozen instances. The verdict of the whole configuration comes from
 the release run in the README.
 
-10. Not run
+10. Release run
+===============
+
+The release run (``make signoff`` on a clean clone of commit f07d5b0, whose
+design, flow and constraints are those of release 1.0 at 936a281) built the
+whole ECO chain from the RTL on its own frozen merge partition and gave the
+ECO's result below. The frozen database is that run's
+``build/qfm_merge/6_final.odb``, the merge partition of the closure outline.
+
+The patch stage wrote the same patch as in section 2: an XNOR2 and an AND2
+in front of ``decided_merge$_DFF_P_/D``, five nets touched, and its final
+proof of the one changed endpoint passed. The instance count is listed
+below, from the frozen check and the goal of the ECO's sign-off run
+(``signoff run signoff/qfm_merge_eco.toml --release``). The base is the
+frozen database's standard cells without fill and tap cells (30,045 of its
+178,543 instances, beside 1,473 taps, 147,024 fillers and the owner
+macro), which is what the goal ``eco_instance_share`` divides by. Section 3
+gave 0.005% over the 37,035 instances of the first pass's database.
+
+=================== ========
+Item                Cells
+=================== ========
+Frozen instances    30,045
+Added               2
+Removed             0
+Resized             0
+Moved               0
+Share               0.0067%
+=================== ========
+
+The frozen check read 148 nets rerouted between the frozen and the ECO
+database. The route stage wrote back 39 of them (the 5 touched nets and 34
+neighbours that the router changed, ``reports/eco_3_route_rerouted.txt``),
+the repair stage changed none, and the mending stage found 88 by its shape
+comparison (``reports/eco_5_mend_rerouted.txt``), 5 of which the route stage
+had also written. A comparison of the two DEFs of the frozen check, net by
+net, placed the other 26 as below. The same comparison between DEFs written
+from the repair and the mending stages' databases found all 26 changed by
+the mending stage (114 nets in all). Both kinds are changes that the
+mending stage's own count leaves out, since it compares wire shapes only.
+
+- 17 clock nets with a non-default rule kept every segment, but their
+  segments at the pins lost the TAPER mark, which in DEF gives those
+  segments the rule's width in place of the default width (``clk``,
+  ``u_skid.output_clock`` and 15 ``clknet_`` and ``gated_clock`` nets).
+- 9 nets gained a patch rectangle from the router and kept every other
+  shape (``_04347_``, ``net3108`` and 7 more).
+
+The mending stage ran on 4 threads. Its detailed route went from 116
+violations in the first pass to 0 in the last, in 27.5 minutes and a peak of
+13.6 GB, and the whole stage took 31.8 minutes.
+
+.. code-block:: text
+
+   [INFO FLW-0244] 5 touched nets routed again
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:41:28, elapsed time = 00:27:32, memory = 12071.58 (MB), peak = 13615.74 (MB)
+   [INFO FLW-0242] mending route: 0 markers, 88 nets with a changed wire
+
+Sign-off timing of the frozen partition and of the ECO partition, both from
+the release run, is listed below. The worst setup path is the same in both
+(``cand1_pair[161]`` to ``g_bank[1].u_fifo.input_candidate[161]``), and
+the 0.9 ps between them comes from the clock arrival at the reference
+register, 1.1 ps later in the ECO database, against which the input delay
+counts. The worst hold paths at FF are the same register pair, with the
+same slack.
+
+========================= ============ ============
+Figure                    Frozen       ECO
+========================= ============ ============
+Setup, func, SS           +13.8 ps     +12.9 ps
+Hold, func, SS            +22.1 ps     +20.9 ps
+Setup, func, FF           +175.5 ps    +175.2 ps
+Hold, func, FF            +5.4 ps      +5.4 ps
+Setup, shift, SS          +3076.2 ps   +3075.4 ps
+Hold, shift, FF           +5.4 ps      +5.4 ps
+Clock skew                47.0 ps      47.0 ps
+Power (workload, TT)      13.62 mW     13.62 mW
+Wire length               264,010 um   264,022 um
+Placed cells              30,045       30,047
+Router markers            0            0
+DRC markers               0            0
+========================= ============ ============
+
+The ECO's own paths, from the repair stage's extraction, have 443.5 ps of
+setup slack at the slow corner, and 117.7 ps (slow) and 49.7 ps (fast) of
+hold slack, so the repair stage changed nothing. The verdicts of the run
+are ``SIGNOFF PASS qfm_merge_eco: 30 passed`` and, for the top with the ECO
+partition, the line in the README.
+
+The final check of the patch stage was run once on a bad patch: the
+target ``make eco-patch-fault`` ran the patch stage on the release run's
+frozen database and ECO netlist (in a scratch build folder linking them)
+with the first added cell swapped for its complement just before the
+final proof. The stage stopped as it must:
+
+.. code-block:: text
+
+   FAULT eco_cell_1 XNOR2x2_ASAP7_75t_R -> XOR2x2_ASAP7_75t_R
+   [ERROR FLW-0205] 1 patched endpoints do not compute the patched function
+
+11. Not run
 ===========
 
 The repair branch of the repair stage (sizing and buffering of the touched
-cone with the rest held by dont_touch) was not needed and has not run. The
-final check of the patch stage (FLW-0205) has not been seen to fail on a bad
-input. Sections 1 to 8 describe the ECO on the frozen database of the
-previous full pass; section 9 and the release run use the closure pass.
-
-Before the release run the top was signed off with the ECO partition only
-in part (run ``so_top1``, section 8), and flat timing of the ECO used the
-frozen top's sign-off run of the previous pass (run ``flat``). The top's
-whole ECO run is part of ``make signoff``, and its verdict is in the
-README.
+cone with the rest held by dont_touch) was not needed and has not run.
+Sections 1 to 8 describe the ECO on the frozen database of the previous
+full pass, section 9 a scratch run on the closure database, and section 10
+the release run.
