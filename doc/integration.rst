@@ -19,32 +19,32 @@ and u_bank3 are its mirror image about the vertical axis. u_merge is the
 merge partition (``qfm_merge``). The chip sees only the top's ports, which
 the Hawksbill-QFM interface document specifies.
 
-The figures below come from the closure pass, which moved every level to
-the outline that ``make outline`` gives for the frozen RTL. Each table names
-its run, and the runs are listed below.
+The figures in these notes come from the release run, one ``make signoff``
+of commit f07d5b0 in a fresh clone with an empty build folder and an empty
+HOME. Commit f07d5b0 has the design, flow and constraints of release 1.0
+(commit 936a281), and the run built every level and the ECO from the RTL.
+``make signoff`` ended with exit code 0 after 264 minutes. Each figure names
+the part of the release run that made it. The parts are listed below.
 
-====================== ==========================================================
-Run                    What was run
-====================== ==========================================================
-bank closure           ``qfm_bank`` built with the flow of commit c5b648b from the
-                       frozen netlist, then ``signoff run signoff/qfm_bank.toml
-                       --release`` (SIGNOFF PASS)
-merge closure          ``qfm_merge`` built and signed off in the same way
-                       (SIGNOFF PASS)
-closure top            ``qfm_top`` built from commit 19375e3 on the views of the
-                       two partition runs above, in a scratch build folder
-closure top sign-off   ``signoff run signoff/qfm_top.toml --only
-                       timing,layout,decks`` on the closure top
-flat check             the project's clock tree check and flat timing
-                       (``scripts/targets/clock_tree.tcl``,
-                       ``scripts/flat_timing.tcl``) on the three sign-off runs
-                       above
-====================== ==========================================================
-
-The closure top predates two later changes of the top, the gating of the
-partition chains' scan inputs (section 7.1) and the band repeaters on the
-partitions' scan output links (section 10). Both enter with the release
-run of ``make signoff``, whose verdict is given in the README.
+==================== ==============================================================
+Part                 What was run
+==================== ==============================================================
+release databases    the flow of ``make signoff`` from the RTL to the routed
+                     databases (``build/LEVEL/6_final.odb``), their LEFs and the
+                     flow's logs and reports, for ``qfm_bank``, ``qfm_merge`` and
+                     ``qfm_top``
+bank sign-off        ``signoff run signoff/qfm_bank.toml --release``
+merge sign-off       ``signoff run signoff/qfm_merge.toml --release``
+top sign-off         ``signoff run signoff/qfm_top.toml --release``, which reads
+                     the two partition runs above
+merge ECO sign-off   ``signoff run signoff/qfm_merge_eco.toml --release`` on the
+                     ECO database that ``make eco-merge`` built
+top ECO sign-off     ``signoff run signoff/qfm_top_eco.toml --release`` on the top
+                     with the ECO partition
+own checks           ``make scan-shift`` on the final databases, ``make targets``,
+                     ``make flat-timing`` and ``make eco-flat-timing``
+hand-off             ``make handoff``
+==================== ==============================================================
 
 2. Outline and pins
 ===================
@@ -52,25 +52,23 @@ run of ``make signoff``, whose verdict is given in the README.
 2.1 Outline
 -----------
 
-The outline of each level is listed below. The partitions share one height,
-and the die is four times as long as it is tall.
+The outline of each level is listed below, from the release databases. It
+is the outline that the specification, section 14.1, derives. The
+partitions share one height, and the die is four times as long as it is
+tall.
 
-=========== ======================= =========== ==============================
-Level       Width by height         Area        Run
-=========== ======================= =========== ==============================
-qfm_top     530.28 by 132.57 um     70,300 um2  ``make outline``, closure top
-qfm_bank    95.688 by 104.49 um     9,998 um2   ``make outline``, bank closure
-qfm_merge   106.002 by 104.49 um    11,076 um2  ``make outline``, merge closure
-=========== ======================= =========== ==============================
+=========== ======================= =========== ================================
+Level       Width by height         Area        Database
+=========== ======================= =========== ================================
+qfm_top     530.28 by 132.57 um     70,299 um2  ``build/qfm_top/6_final.odb``
+qfm_bank    95.688 by 104.49 um     9,998 um2   ``build/qfm_bank/6_final.odb``
+qfm_merge   106.002 by 104.49 um    11,076 um2  ``build/qfm_merge/6_final.odb``
+=========== ======================= =========== ================================
 
-The first full pass used the outline derived before RTL freeze (532.44 by
-133.11 um, bank 96.12 by 105.03 um, merge partition 105.084 by 105.03 um).
-No view of the closure pass keeps it.
-
-The partitions stand in the closure top database as listed below. Every one
-spans y = 14.016 to 118.506 um, which leaves a band of 14.016 um along the
-south edge and 14.064 um along the north edge for the top's logic and long
-buses.
+The partitions stand in the release run's top database as listed below.
+Every one spans y = 14.016 to 118.506 um, which leaves a band of 14.016 um
+along the south edge and 14.064 um along the north edge for the top's logic
+and long buses.
 
 =========== =========== ============ ===============================
 Instance    Master      Orientation  x (um)
@@ -83,8 +81,8 @@ u_bank3     qfm_bank    MY           433.824 to 529.512
 =========== =========== ============ ===============================
 
 The widest channel between partitions is 10.014 um (u_merge to u_bank2),
-within the 12 um of the specification, by the project's channel check
-on the closure top.
+and the other three are 10.008 um, within the 12 um of the specification,
+by the channels check of the release run's ``make targets``.
 
 2.2 Pins
 --------
@@ -93,11 +91,11 @@ Every signal pin of the top is on the die edge, 0.24 um long. Pins on the
 north and south edges are on M5. Pins on the east and west edges alternate
 between M4 and M6. Each bus is spread evenly, in bit order, over its span.
 The spans follow the die and the partitions, so they move with the outline.
-The pins of the closure top database are listed below by interface, with
-the span of their centres.
+The pins of the release run's top database are listed below by interface,
+with the span of their centres.
 
 =============== ============================ ====== ===== ==================== ======
-Interface       Pins                         Edge   Count Span (closure top)   Layers
+Interface       Pins                         Edge   Count Span (um)            Layers
 =============== ============================ ====== ===== ==================== ======
 rasterizer      ``clk``, ``rast_*``          north  163   x 212.460 to 317.772 M5
 dispatch        ``disp_*``                   south  210   x 212.364 to 317.868 M5
@@ -115,13 +113,14 @@ resets, test controls and export port lie in the north band, and the scan
 pins in the south band. The top's only supply pins are VDD and VSS on its
 M9 straps (section 5).
 
-The partition pins are listed below from the partitions' LEFs of the bank
-and merge closure runs, in each partition's own frame. Every pin is
-0.24 um long. The mirrored banks u_bank2 and u_bank3 therefore have their
-``cand_`` pins on the west edge, which faces u_merge.
+The partition pins are listed below from the release run's LEFs
+(``build/qfm_bank/qfm_bank.lef`` and ``build/qfm_merge/qfm_merge.lef``), in
+each partition's own frame. Every pin is 0.24 um long. The mirrored banks
+u_bank2 and u_bank3 therefore have their ``cand_`` pins on the west edge,
+which faces u_merge.
 
 ========= ================= ============================ ===== =================== ======
-Level     Edge              Pins                         Count Span                Layers
+Level     Edge              Pins                         Count Span (um)           Layers
 ========= ================= ============================ ===== =================== ======
 qfm_bank  north             ``cfg_``, ``clk``, ``ord_``, 189   x 2.556 to 93.564   M5
                             ``rst``, ``scan_``,
@@ -137,7 +136,10 @@ qfm_merge north             ``cfg_``, ``clk``, ``rst``,  116   x 2.796 to 103.54
 qfm_merge south             ``disp_``                    210   x 10.812 to 95.196  M5
 ========= ================= ============================ ===== =================== ======
 
-The partitions' supply pins are their M6 straps (section 5.1).
+The partitions' supply pins are their M6 straps, 19 of each rail in both
+LEFs (section 5.1). The ECO partition has the same outline and pins as the
+frozen merge partition, which the frozen item of the merge ECO sign-off
+checks (section 10.3).
 
 2.3 Routing layers
 ------------------
@@ -146,7 +148,8 @@ The top routes signals on M2 to M7 and the partitions on M2 to M6, with
 clocks from M4 up. M8 and M9 carry only the top's power grid, whose M9
 straps take the chip's bumps (section 5). The top keeps M7 0.32 um clear
 over the pin columns of every partition side edge, because the partitions'
-LEFs do not obstruct M7.
+LEFs do not obstruct M7. The release run's top route made six such
+keep-outs (``FLW-0181`` in ``build/qfm_top/logs/5_1_groute.log``).
 
 3. Clocks
 =========
@@ -173,39 +176,50 @@ clock has a separate tree in the top.
 --------------------
 
 The insertion delays are listed below. Each is the mean clock arrival at the
-registers from the level's own clock pin, with extracted parasitics.
+registers from the level's own clock pin, with extracted parasitics, from
+the release run.
 
-========== ================================ ========== ========== ========== =====================
-Clock      Registers                        SS         TT         FF         Run
-========== ================================ ========== ========== ========== =====================
-clk        top's own                        454.5 ps   337.4 ps   272.8 ps   closure top sign-off
-ring_clk   top's own                        240.2 ps   182.9 ps   151.3 ps   closure top sign-off
-clk        bank, from the bank's pin        235.3 ps   173.2 ps   139.1 ps   bank closure
-clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   merge closure
-clk        every register and memory of     454.5 ps   341.9 ps   279.8 ps   flat check
+========== ================================ ========== ========== ========== =======================
+Clock      Registers                        SS         TT         FF         Source
+========== ================================ ========== ========== ========== =======================
+clk        top's own                        453.1 ps   336.8 ps   272.4 ps   clocks item, top
+                                                                             sign-off
+ring_clk   top's own                        251.1 ps   190.7 ps   157.5 ps   clocks item, top
+                                                                             sign-off
+clk        bank, from the bank's pin        235.3 ps   173.2 ps   139.1 ps   clocks item, bank
+                                                                             sign-off
+clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   clocks item, merge
+                                                                             sign-off
+clk        ECO merge, from the merge pin    253.4 ps   184.9 ps   147.7 ps   clocks item, merge
+                                                                             ECO sign-off
+clk        every register and memory of     451.4 ps   339.4 ps   277.5 ps   see below
            the block, flat (33,167 clock
            pins)
-========== ================================ ========== ========== ========== =====================
+========== ================================ ========== ========== ========== =======================
 
-The first four rows are the clocks items of the sign-off runs. The flat SS
-figure is that of the clock tree check. The flat TT and FF figures were read
-with the project's flat loader (``scripts/targets/load_levels.tcl``) on the
-same runs, over the registers alone (33,158 clock pins). The flat skew is
-64.1 ps at SS against the specification's 100 ps. In the flat block the
-registers of u_bank0, u_bank1, u_bank2 and u_merge average 450.6 to
-454.0 ps at SS, and those of u_bank3, the farthest bank from ``clk``,
-465.8 ps.
+The rows of the sign-off runs are the mean arrivals that their clocks items
+give at each corner. The flat SS figure is that of the clock tree check of
+the release run's ``make targets``. The flat TT and FF figures were read
+with the project's flat loader (``scripts/targets/load_levels.tcl``) on
+copies of the release run's top, bank and merge sign-off runs, over the same
+clock pins as the clock tree check, which their read at SS matched. The
+flat skew is 61.6 ps at SS against the specification's 100 ps (clock tree
+check). In the flat loader's read at SS, the registers of u_bank0, u_bank1,
+u_bank2 and u_merge average 447.0 to 451.4 ps, those of the top 453.1 ps,
+and those of u_bank3, the farthest bank from ``clk``, 461.1 ps.
 
-The chip's tree should balance ``clk`` against about 455 ps at SS, the flat
-figure. The top's clock stage balanced the tree to a target of 450.3 ps at
-SS (``FLW-0173`` in ``build/qfm_top/logs/4_1_cts.log`` of the closure top).
-After that stage the flow's own estimate puts the arrival at the partition
-clock pins between 219.6 ps (u_merge) and 239.6 ps (u_bank3) at SS
-(``reports/4_1_cts_summary.txt``). The top's Liberty views of the closure
-top give a minimum and maximum clock tree path on ``clk`` of 206.0 and
-248.8 ps at SS. These lie near the arrival at the partitions' clock pins
-and leave out the partitions' own trees, so they are not a measure of the
-registers' insertion.
+The chip's tree should balance ``clk`` against about 451 ps at SS, the flat
+figure. The top's clock stage of the release run balanced the tree
+to a target of 447.0 ps at SS, and to 448.2 ps after detailed placement,
+where it added no stage (``FLW-0173`` in
+``build/qfm_top/logs/4_1_cts.log``). After that stage the flow's own
+estimate puts the arrival at the partition clock pins between 219.5 ps
+(u_merge) and 239.1 ps (u_bank3) at SS
+(``build/qfm_top/reports/4_1_cts_summary.txt``). The top's Liberty view
+at SS (``build/qfm_top/qfm_top_slow.lib``) gives a minimum and maximum clock
+tree path on ``clk`` of 222.3 and 244.0 ps for the rising edge. These lie near the arrival at the partitions' clock pins and leave out
+the partitions' own trees, so they are not a measure of the registers'
+insertion.
 
 4. Resets
 =========
@@ -244,7 +258,7 @@ budgets in the shift mode.
 
 The rails are VDD (0.63 V at SS) and VSS, with one voltage domain. The grid
 layers of each level are listed below, as the specification, section 14.4,
-gives them. Pitches are per rail.
+gives them and the release databases hold them. Pitches are per rail.
 
 =========== ======== ============ ============ ====================================
 Level       Layer    Width        Pitch        Use
@@ -266,9 +280,11 @@ qfm_top     M9       2.0 um       6.0 um       vertical straps over the whole co
                                                (one every 3.0 um), supply pins
 =========== ======== ============ ============ ====================================
 
-The closure top has 88 M9 straps of each rail, each running the height of
-the core. Every via array of the top's grid has a cut pitch (0.078 um up to
-V7, 0.114 um on V8).
+The release run's top database has 88 M9 straps of each rail, each running
+the height of the core, and 24 M8 straps of each rail. Each rail has 19 M6
+straps in both partitions, and 18 M5 straps in the bank and 20 in the merge
+partition. Every via array of the top's grid has a cut pitch (0.078 um up to
+V7, 0.114 um on V8), as the specification, section 14.4, gives it.
 
 The chip's bumps are the feed points. They are modelled as 16 um pads on
 M9, 50 um apart for each rail, with the VSS lattice offset from the VDD
@@ -287,35 +303,43 @@ Each pad feeds every M9 strap of its rail that lies wholly under it, at the
 pad's centre and 6 um above and below it. The points are listed in the
 ``[power]`` table of the top's sign-off configuration
 (``signoff/qfm_top.toml``) and must be derived again when the outline or
-the M9 pitch changes.
+the M9 pitch changes. The ir item of the release run's top sign-off fed VDD
+at its 156 points and VSS at its 207 points.
 
 5.2 IR drop share
 -----------------
 
 Static IR drop is limited to 3% of the supply over both levels, shared as
 1.5% at the top and 1.5% in each partition, because the drops of the levels
-add. The figures are listed below, from the ir check of each level's
-sign-off run with the workload's power at TT, as a share of the 0.70 V of
-that corner.
+add. The figures are listed below, from the ir item of each sign-off run of
+the release run, with the workload's power at TT (power item of the same
+run), as a share of the 0.70 V of that corner.
 
-=================== ======= ========== ========== ==================== ======================
-Level               Limit   VDD        VSS        Power, workload, TT  Run
-=================== ======= ========== ========== ==================== ======================
-qfm_bank            1.5%    1.201%     1.189%     34.3 mW each         bank closure
-qfm_merge           1.5%    0.624%     0.625%     13.6 mW              merge closure
-qfm_top             1.5%    0.915%     0.761%     154.3 mW, whole      closure top sign-off
+=================== ======= ========== ========== ==================== ========================
+Level               Limit   VDD        VSS        Power, workload, TT  Source
+=================== ======= ========== ========== ==================== ========================
+qfm_bank            1.5%    1.201%     1.189%     34.3 mW each         bank sign-off
+qfm_merge           1.5%    0.624%     0.625%     13.6 mW              merge sign-off
+qfm_top             1.5%    0.915%     0.761%     154.3 mW, whole      top sign-off
                                                   strip
-Top and bank        3%      2.116%     1.950%                          sum of the rows above
+qfm_merge_eco       1.5%    0.624%     0.625%     13.6 mW              merge ECO sign-off
+qfm_top_eco         1.5%    0.915%     0.761%     154.3 mW, whole      top ECO sign-off
+                                                  strip
+Top and bank        3%      2.116%     1.949%                          ir_drop check of
+                                                                       ``make targets``
 Top and merge       3%      1.539%     1.386%                          sum of the rows above
-=================== ======= ========== ========== ==================== ======================
+ECO top and bank    3%      2.116%     1.949%                          sum of the rows above
+ECO top and merge   3%      1.539%     1.386%                          sum of the rows above
+=================== ======= ========== ========== ==================== ========================
 
-Every level meets its share and both sums meet the 3%. The top's worst
-points lie at the centres of u_bank3 (VDD, 6.41 mV) and u_bank2 (VSS,
-5.32 mV), and the bank's and merge partition's at their memories. The top's
-run counts each bank with the 34.29 mW and the merge partition with the
-13.62 mW of its own run. The memories are taken as their LEF pins at 4 mW
-for each single-port and 3 mW for each two-clock macro, so the drop near
-them is an estimate.
+Every level meets its share and every sum meets the 3%. The top's worst
+points lie at the centres of u_bank3 (VDD, 6.4 mV) and u_bank2 (VSS,
+5.32 mV), and the bank's and merge partition's at their memories
+(u_tag01 in the bank, 8.41 mV on VDD, and the owner memory in the merge
+partition, 4.37 mV on VDD). The top's power item counts each bank with the
+34.29 mW and the merge partition with the 13.62 mW of its own run. The
+memories are taken as their LEF pins at 4 mW for each single-port and 3 mW
+for each two-clock macro, so the drop near them is an estimate.
 
 The top's solver draws the whole current of a partition through one point
 of each supply pin, the point nearest the partition's centre. The top's
@@ -330,8 +354,9 @@ Every external delay counts from the mean clock arrival at the block's
 registers. The constraints place it on the register clock pin nearest that
 mean, which each hand-off SDC names with ``-reference_pin``. The
 constraints drive every input with a BUFx4_ASAP7_75t_R and load every
-output with 10 fF. The top's budgets are listed below. In the shift mode
-every port gets 2.0 ns.
+output with 10 fF. The top's budgets are listed below, from the release
+run's budget table (``build/handoff/qfm_top/qfm_top.budgets.txt``) and the
+committed constraints. In the shift mode every port gets 2.0 ns.
 
 ====================================== ========= ========= ================================
 Ports                                  Clock     func      Holder
@@ -354,10 +379,12 @@ with ``test_mode`` (section 7.1), so while ``test_mode`` is 0
 ``scan_out[19:0]`` read 0 and ``scan_in[19:0]`` reach no flop. In func their
 budget therefore carries no path, and it binds only the top's own chains.
 Inside the block each partition port gets 35% of the period (437.5 ps in
-func) and the outside 65%, so one bank constraint set holds in all four
-placements. The merge partition's ``disp_`` ports face the die edge and get
-the top's 560 ps plus 60 ps for the top's port buffer and wire. ``make
-handoff`` writes each level's budgets as a table (section 9).
+func and 3.5 ns in shift) and the outside 65%, so one bank constraint set
+holds in all four placements. The merge partition's ``disp_`` ports face the
+die edge and get the top's 560 ps plus 60 ps for the top's port buffer and
+wire (620 ps in func and 2.06 ns in shift). These partition figures are
+those of the release run's budget tables of the bank and the merge
+partition (section 9).
 
 7. Scan and test
 ================
@@ -368,7 +395,9 @@ handoff`` writes each level's budgets as a table (section 9).
 The block has full mux-D scan of 23 chains, each on its own pair of
 ``scan_in`` and ``scan_out`` bits. Every flop except the reset and crossing
 synchronizers is on a chain. The chain lengths are listed below, from the
-scan stitching of the bank and merge closure runs and of the closure top.
+scan stitching of the release run (``FLW-0323`` in
+``build/LEVEL/logs/3_2_scan.log`` of the bank, the merge partition and the
+top).
 
 =========== ========== ============================ =========================
 Bits        Clock      Flops                        Length
@@ -394,8 +423,14 @@ The top's RTL gates both ends of the partition chains with ``test_mode``
 The partition chains therefore reach the west end only while ``test_mode``
 is high, and in func they are constant 0 at both ends without a timing
 exception. The top's own chains (bits 22 to 20) are not gated and keep the
-func budget of section 6. The closure top carries the output gates only,
-because the input gates came after it.
+func budget of section 6.
+
+The scan shift simulation of the release run (``make scan-shift``) shifted a
+pattern through the bank's and the merge partition's chains on their final
+databases and through the top's own chains on the top's, with the lengths
+above and no bit wrong. In the top's simulation the partitions are empty
+modules, so the gated links between the west end and the partition chains
+were not simulated.
 
 7.2 Test protocol
 -----------------
@@ -454,6 +489,24 @@ File                           Content
 ``LEVEL.budgets.txt``          table of port budgets in both modes
 ============================== ==============================================
 
+The ECO is handed over with its routed database and with a top layout that
+contains it. ``make handoff`` adds the files below, in ``build/handoff/eco``.
+
+============================= ========================================= ======================
+File                          Content                                   Built by
+============================= ========================================= ======================
+``qfm_merge/qfm_merge.odb``   routed ECO database after fill            ``make eco-merge``
+``qfm_merge/qfm_merge.def``   the same database as DEF, as the finish   ``make eco-merge``
+                              stage wrote it for the stream-out
+``qfm_top/qfm_top.gds``       the frozen top's layout with the ECO      ``make eco-top-gds``
+                              partition in place of ``qfm_merge``
+============================= ========================================= ======================
+
+The ECO partition keeps the frozen one's cell name, outline, pins and
+macros, so it takes the place of the ``qfm_merge`` cell in the top's GDS.
+The top database itself is not changed by the ECO. ``make eco-top-gds``
+streams the frozen top's DEF again with the ECO partition's layout.
+
 The Liberty views are written from the routed database, one corner in each
 session, because a session with several corners gives every view the slow
 clock-to-output. They are written from the implementation flow's constraints
@@ -483,92 +536,143 @@ the constraints derate by 10%.
 ``make handoff`` runs the targets below. ``BUILD=FOLDER`` points every target
 at another build folder.
 
-==================== ===================================================
+==================== =============================================================
 Target               Work
-==================== ===================================================
-``handoff-bank``     views of the bank partition
-``handoff-merge``    views of the merge partition
-``handoff-top``      views of the top
-``handoff-eco``      views of the merge partition after the ECO
-==================== ===================================================
+==================== =============================================================
+``handoff-bank``     views of the bank partition, after ``gds-bank`` and
+                     ``views-bank``
+``handoff-merge``    views of the merge partition, after ``gds-merge`` and
+                     ``views-merge``
+``handoff-top``      views of the top, after ``gds-top`` and ``views-top``
+``handoff-eco``      views, database and DEF of the merge partition after the
+                     ECO, after ``eco-merge``, and the top's GDS with the ECO
+                     partition, after ``eco-top-gds``
+==================== =============================================================
 
-Each target first builds its level to GDS and its timing views if they are
-not up to date, which takes from about 45 minutes for a bank to about
-70 minutes for the merge partition from synthesis. ``handoff-eco`` depends
-on ``eco-merge``, which builds the ECO database and its views in
-``build/eco/qfm_merge``. The hand-off files themselves take a few minutes.
-``make signoff`` runs ``make handoff`` after the sign-off runs and the
-project's own checks, so the release run writes the views of the databases
-that it signs off.
+Each target first builds what it needs if that is not up to date, so ``make
+handoff`` in a fresh clone builds every level from the RTL. ``make signoff``
+runs ``make handoff`` after the sign-off runs and the project's own checks,
+so the release run wrote the views of the databases that it signed off.
 
-``make handoff`` has not been run on the closure databases. On the routed
-databases of the first full pass, with 2 threads, it wrote the three levels
-in about 3 minutes, and the SDC files written there were read back on the
-same netlists and gave the same worst setup and hold slack at SS and FF as
-the committed constraints, in both modes.
+In the release run, ``make handoff`` ran as commit f07d5b0 has it, in which
+``handoff-eco`` writes the views of the ECO partition only. It wrote the ten
+files of section 9.1 in each of ``build/handoff/qfm_bank``,
+``build/handoff/qfm_merge``, ``build/handoff/qfm_top`` and
+``build/handoff/eco/qfm_merge``, and the budget tables of these folders
+hold 17, 34, 27 and 34 rows. The ECO database, its DEF and the top's GDS
+with the ECO partition are copied by the present ``handoff-eco``, which that
+run did not have. Their sources were built in the release run:
+``build/eco/qfm_merge/6_final.odb`` and its DEF by ``make eco-merge``, and
+``build/eco/qfm_top/6_final.gds`` by ``make eco-top-gds``, which the top ECO
+sign-off read.
 
-The ECO partition keeps the frozen one's cell name, outline, pins and
-macros, so it takes the place of the ``qfm_merge`` cell in the top's GDS.
-``make handoff`` writes no top GDS with the ECO partition merged.
+The present hand-off targets then ran once on the release run's build
+folder (``make handoff`` from the release 1.0.1 scripts, in the release
+run's clone). No stage was built again, and in 217 seconds they wrote the
+files of section 9.1 in all four folders and, in ``build/handoff/eco``,
+``qfm_merge/qfm_merge.odb`` (85.4 MB), ``qfm_merge/qfm_merge.def``
+(49.4 MB) and ``qfm_top/qfm_top.gds`` (158.1 MB).
 
-10. Known misses and weaknesses
-===============================
+10. Sign-off state and weaknesses
+=================================
 
-The design is not signed off. The partitions passed ``signoff run
---release`` in the bank and merge closure runs. The closure top sign-off
-passed 15 checks (among them slack, ir, routing, lvs and drc, with setup
-+26.6 ps at SS in func and hold +3.4 ps at FF) and failed electrical. Its
-function, logic and project checks were not run on that build. The misses
-of the closure pass are listed below.
+10.1 Verdicts
+-------------
 
-==================== ======================================== ====== ====================
-Item                 Figure                                   Limit  Run
-==================== ======================================== ====== ====================
-Top slew             2 pins over at SS, worst 350.1 ps on     320 ps closure top sign-off
-                     ``wire6079/A``, then 330.1 ps on
-                     ``wire6076/A``
-Flat timing, func SS -19.4 ps, ``scan_in[13]`` to the SI pin  0      flat check
-                     of ``u_bank2/u_input.held_quad[39]``
-==================== ======================================== ====== ====================
+The frozen design and the ECO are signed off. In the release run every
+configuration gave SIGNOFF PASS with ``--release``, and the project's own
+checks and the hand-off passed. The verdicts are listed below, from the last
+line of each log in ``build/signoff_logs``, with the worst func slacks of
+the slack item of the same run.
 
-Both slow pins are on links of u_bank2's scan output chain, which placement
-buffered in the channels on both sides of u_merge. The top's clock stage
-(``flow/pnr/top_cts.tcl``) now places band repeaters on every two-pin link
-of a partition scan output that passes another partition, as on the
-candidate buses. Its result comes from the release run. See the README for
-the release run's verdict.
+================= ============= ========== ========= ===========================================
+Configuration     Verdict       Setup, SS  Hold, FF  Checks
+================= ============= ========== ========= ===========================================
+``qfm_bank``      SIGNOFF PASS  +20.0 ps   +6.1 ps   28 passed; not applicable: frozen, antenna,
+                                                     rebuilt, levels, goals, faults
+``qfm_merge``     SIGNOFF PASS  +13.8 ps   +5.4 ps   28 passed; not applicable: frozen, antenna,
+                                                     rebuilt, levels, goals, faults
+``qfm_top``       SIGNOFF PASS  +38.3 ps   +7.5 ps   30 passed; not applicable: frozen, antenna,
+                                                     rebuilt, faults
+``qfm_merge_eco`` SIGNOFF PASS  +12.9 ps   +5.4 ps   30 passed; not applicable: antenna, rebuilt,
+                                                     levels, faults
+``qfm_top_eco``   SIGNOFF PASS  +38.3 ps   +7.5 ps   31 passed; not applicable: antenna, rebuilt,
+                                                     faults
+================= ============= ========== ========= ===========================================
 
-The flat miss is on the func budget of a partition chain's scan input, on
-an SI pin whose setup check does not depend on the scan enable. The top's
-own sign-off, which times the partitions by their Liberty views, read the
-path as met. The scan input gates of section 7.1 make those inputs constant
-in func (the run record Scan outputs of the partition chains, section 4),
-and the flat timing of the release run shows their effect.
+The lock check, which compares the project with locked limits kept outside
+the repository, passed in every configuration. The top's slack item times
+the partitions by their Liberty views, and its levels item found the whole
+runs of the partitions that it holds passing.
 
-The misses of the first full pass are listed below with their closure
-figures. Every one but the top slew is now met.
+The project's own checks of the release run are listed below, from
+``build/signoff_logs/own.log``.
 
-=============================== ================ ============= ======================
-Item                            First full pass  Closure pass  Run
-=============================== ================ ============= ======================
-Top setup, func SS              -81.8 ps         +26.6 ps      closure top sign-off
-Top slew, pins over 320 ps      9                2             closure top sign-off
-Top routing and LVS             one M6 short     clean         closure top sign-off
-Top DRC, V6 spacing markers     18,837           0             closure top sign-off
-Top IR drop, VDD                4.06%            0.915%        closure top sign-off
-IR drop over levels, VDD        5.27%            2.116%        section 5.2
-Merge utilization after scan    53.02%           52.83%        utilization check on
-                                                               the merge closure's
-                                                               scan stage
-Bank clock slew at TT           59.98 ps         34.04 ps      bank closure
-=============================== ================ ============= ======================
+========================= ==============================================================
+Check                     Result
+========================= ==============================================================
+``make scan-shift``       SCAN PASS on every chain of the final databases (the bank's
+                          four, the merge partition's four and the top's own three), no
+                          bit wrong, and the protocol check failed on a 1250 ps clock as
+                          it must
+``make targets``          every check PASS: SLVT 16.50% (bank), 3.58% (merge) and 7.31%
+                          (top), utilization after scan 54.42% and 52.83%, widest
+                          channel 10.014 um, clock trees (section 3.2), IR drop in sum
+                          2.116% (VDD) and 1.949% (VSS)
+``make flat-timing``      8 of 8 items PASS, setup and hold at SS and FF in func and
+                          shift, worst setup +40.5 ps (func, SS), worst hold +5.4 ps
+                          (func and shift, FF)
+``make eco-flat-timing``  8 of 8 items PASS on the ECO design, worst setup +40.6 ps
+                          (func, SS), worst hold +5.4 ps (func and shift, FF)
+``make handoff``          ten views of each level and of the ECO partition in
+                          ``build/handoff`` (section 9.2)
+========================= ==============================================================
 
-The ECO of the merge partition and its state are described in the run
-record Merge partition ECO: the facing rule, and what it changes at the
-ports in the interface document, section 8. Its last recorded sign-off ran
-on the merge database of the first full pass and failed routing and drc on
-corner spacing markers beside the new cells. The top with the ECO partition
-has no verdict.
+10.2 Changes since the closure pass
+-----------------------------------
+
+The misses of the closure pass, and the router markers that failed the top
+of release 1, were closed by the band repeaters on the partitions' scan
+output links, the gates on the partition chains' scan inputs (section 7.1)
+and the top's routed repair stage, which reroutes the nets at any router
+marker. The figures before and after are listed below.
+
+========================= ============================================ ============================================
+Item                      Before                                       Release run
+========================= ============================================ ============================================
+Top slew at SS            2 pins over 320 ps, worst 350.1 ps on        0 pins over, worst 270.2 ps on
+                          ``wire6079/A`` (electrical item, closure     ``wire6117/A`` (electrical item, top
+                          top sign-off)                                sign-off)
+Flat timing, func SS      -19.4 ps, ``scan_in[13]`` to the SI pin of   +40.5 ps, ``exp_rsp_owner[18]`` to
+                          ``u_bank2/u_input.held_quad[39]`` (flat      ``scan_out[20]``, a chain of the top
+                          check of the closure pass)                   (``make flat-timing``)
+Top router markers        2 at the end of the route, one of them a     2 at the end of the detailed route, 0
+                          short to VSS that failed lvs (release 1,     after the repair stage rerouted their
+                          commit cec62a0)                              2 nets (``5_3_eco`` log)
+========================= ============================================ ============================================
+
+The repair stage found the same two markers as in release 1, between VSS
+via stacks and the nets ``_2851_`` and ``scan_en_tree_0_62`` in the north
+band (``build/qfm_top/reports/5_2_route_drc.rpt``). It removed the wires of
+both nets and routed them again, and the router ended with no violation
+(``FLW-0197``, ``FLW-0192`` and ``DRT-0199`` in
+``build/qfm_top/logs/5_3_eco.log``).
+
+10.3 ECO
+--------
+
+The ECO of the merge partition (the facing rule, specification, section 15,
+and interface document, section 8) is signed off at the partition and at the
+top. The merge ECO sign-off passed its frozen item (ports, pins, pin order,
+outline, placement and clock tree unchanged) and its goal of fewer than 3%
+changed instances, at 0.0067% (30,047 placed cells against 30,045 in the
+frozen partition). The top ECO sign-off ran on the frozen top with the ECO
+partition, and its frozen item found the top's netlist, placement, clock
+tree and pins unchanged. ``make eco-flat-timing`` timed the whole block with
+the ECO partition (section 10.1).
+
+10.4 Weaknesses
+---------------
 
 The weaknesses below stay in the design and concern the chip.
 
@@ -576,19 +680,39 @@ The weaknesses below stay in the design and concern the chip.
   4) and reads an old tag after a core reset releases the tag of a new quad.
   The block has no guard against it (Design review of the plan, section 3,
   S3).
-- With the age evictor on and sustained input to one bank, a resident can
-  outlive the 4-bit age stamp and survive a drain. It leaves with later
-  input or a later drain (Design review of the plan, section 4, W2, and the
-  specification, section 5.2).
-- The memories are models with a typical view and no layout, so timing and
-  IR drop near them are estimates, and the GDS needs their layouts before
-  tape-out.
+- With the age evictor on, the 4-bit age stamp can alias, so a resident
+  that the sweep misses outlives its age limit and survives a drain that
+  starts 16 epochs after its insert (Design review of the plan, section 4,
+  W2). Under sustained input to one bank it cannot arise when (16 - limit)
+  x 2^(8 + shift) is at least 11,842 cycles (``AGE``: shift 2 with limit 4
+  or less, shift 3 with 10, shift 4 with 13, shift 5 with 14, shift 6 or 7
+  with any limit). A resident that survived a drain then leaves within
+  limit x 2^(8 + shift) + 11,844 cycles under sustained input, and within
+  limit x 2^(8 + shift) + 964 cycles without input. The reset value of
+  ``AGE`` (limit 4, shift 0) lies outside the region, so the driver must
+  program ``AGE`` inside it where the bound matters. The derivation and the
+  bounds outside the region are in the specification, section 5.2, and the
+  bank testbench ``make age-bench`` shows the alias and the bounds on the
+  RTL. The bounds assume that dispatch takes quads, and input that stops and
+  starts, with drains, is not bounded.
+- The memories are models with a typical view and no layout, so timing,
+  power and IR drop near them are estimates, and the GDS needs their layouts
+  before tape-out. The partitions' sign-off runs of the release run note
+  this in their slack and power items.
 - The top's Liberty views understate the insertion delay of ``clk``
   (section 3.2).
 - The top's IR figure rests on a solver that draws each partition's current
   at one point of each supply pin (section 5.2).
-- The scan shift simulation has not been run on the closure databases, and
-  the closure top was signed off only in part. The release run of ``make
-  signoff`` covers both.
 - The drc check of the sign-off command runs its deck on a sample of each
-  die's windows (152 of the closure top's 756).
+  die's windows. In the release run it ran on 152 of the top's 756 windows,
+  36 of the bank's 110 and 36 of the merge partition's 121.
+- The top's detailed route leaves markers beside the VSS via stacks of the
+  north band, and the release run is signed off only because the repair
+  stage rerouted the nets at them (section 10.2). The rows under those
+  strap pairs stay a place where the router can leave markers.
+- The top's repair stage read 370.8 ps of slew at SS on
+  ``u_bank0/scan_in[1]`` with its own extraction, before and after the
+  repair (``FLW-0191`` and ``FLW-0194`` in
+  ``build/qfm_top/logs/5_3_eco.log``), while the electrical item of the top
+  sign-off reads no pin over 320 ps. The cause of the difference has not
+  been found. The link is live only in the shift mode.

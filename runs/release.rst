@@ -25,6 +25,9 @@ release 1 cec62a0  188 minutes   bank and merge PASS; top FAIL (routing, lvs,
                                  ECO flat timing not run
 release 2 936a281  221 minutes   every configuration SIGNOFF PASS with
                                  --release; own checks pass (section 3)
+release 3 f07d5b0  264 minutes   release 2 again, with the locked limits beside
+                                 the clone; every configuration SIGNOFF PASS;
+                                 own checks pass (section 4)
 ========= ======== ============= ==============================================
 
 2. Release 1 and what it changed
@@ -113,3 +116,110 @@ design and for the ECO, as listed below. ``make handoff`` wrote every view.
    PASS flat_timing qfm_top shift SS setup: worst slack 1.0175 ns
    ECO: PASS flat_timing qfm_top func SS setup: worst slack 0.0406 ns
    ECO: PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+
+4. Release 3
+============
+
+Release 3 built commit f07d5b0, whose design, flow and constraints are
+those of release 2, in a clone that had the locked limits beside it, so
+that the lock check was judged. Release 1.0.1 takes its figures from this
+run. ``make signoff`` ended with exit code 0 after 264 minutes, and the
+verdicts were as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS qfm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qfm_merge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qfm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every slack, IR drop, power, cell count and outline of the five runs equals
+that of release 2, and so do the flat timing, the scan shift and the own
+target checks. The ECO's frozen check read cells_added 2, cells_removed 0,
+cells_resized 0, cells_moved 0 and nets_rerouted 148 (the run record Merge
+partition ECO, section 10).
+
+4.1 Worst paths
+---------------
+
+The worst setup path at SS and the worst hold path at FF in func of each
+level are listed below, from the timing reports of the release 3 sign-off
+runs (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``) and of
+flat timing. Clock arrivals count from the level's clock pin.
+
+========= ====== ========= ===============================================================
+Level     Check  Slack     Start and end
+========= ====== ========= ===============================================================
+qfm_bank  setup  +20.0 ps  ``in_valid`` (input port) to ``u_input.held_quad[144]``
+qfm_bank  hold   +6.1 ps   ``u_state.stamp_table[41][15]`` to ``[41][14]`` (SI pin)
+qfm_merge setup  +13.8 ps  ``cand1_pair[161]`` (input port) to
+                           ``g_bank[1].u_fifo.input_candidate[161]``
+qfm_merge hold   +5.4 ps   ``g_bank[3].u_fifo.g_entry[4].data[55]`` to ``data[60]`` (SI pin)
+qfm_top   setup  +38.3 ps  ``exp_rsp_owner[18]`` to ``scan_out[20]`` (output port)
+qfm_top   hold   +7.5 ps   ``head_quad[135]`` to ``in_quad[135]``
+flat      setup  +40.5 ps  ``exp_rsp_owner[18]`` to ``scan_out[20]`` (output port)
+flat      hold   +5.4 ps   ``u_merge/g_bank[3].u_fifo.g_entry[4].data[55]`` to
+                           ``data[60]`` (SI pin)
+========= ====== ========= ===============================================================
+
+The bank's setup path starts at ``in_valid``, whose input delay of
+812.5 ps counts from the mean clock arrival at the bank's registers
+(256.6 ps at the reference register). The port fans out through four
+buffers to the input staging flops: 317.0 ps of data, 141 ps of it in two
+BUFx2 fanout buffers driving 24 loads each, against 1466.7 ps of capture
+clock, 40 ps of uncertainty and 20.6 ps of setup time.
+
+The bank's hold path is a scan shift between two neighbouring stamp flops,
+the QN to SI hop of 28.2 ps. Launch and capture arrive at 132.6 and
+160.8 ps, and 18.7 ps of reconvergence pessimism come back.
+
+The merge partition's setup path starts at its ``cand1_`` input, with the
+812.5 ps input delay counted from 275.3 ps. Of its 326.5 ps of data, 264.8
+ps lie in two HB4 hold buffers that the hold repair put in front of the
+candidate FIFO's input register, beside 54.6 ps in the port buffer.
+
+The merge partition's hold path is again a scan hop, QN to SI between two
+FIFO data flops (31.1 ps), with launch at 127.7 ps and capture at 158.3 ps.
+
+The top's setup path is its own scan chain 20 in func: the chain's last
+flop, ``exp_rsp_owner[18]``, lies at the east end, and ``scan_out[20]``
+at the west end has a 500 ps output budget. Launched at 497.7 ps, the data
+crosses the die through 17 repeaters in 593.2 ps after the flop's 66.4 ps,
+the longest single stage being 137.5 ps (``wire6117``).
+
+The top's hold path runs from ``head_quad[135]`` to ``in_quad[135]``
+through the flop and one inverter (45.0 ps). Launch from one spine tap
+arrives at 251.2 ps and capture from the next at 289.8 ps, so 38.6 ps of
+the data delay are taken up by the spine's skew, and 12.8 ps of
+reconvergence pessimism come back.
+
+Flat timing (``make flat-timing``, ``build/targets/flat``) finds the top's
+setup path again, 2.2 ps better, because the output delay counts from the
+mean arrival over all registers of the block (1737.8 ps of capture clock
+against the top's 1735.6 ps). Its worst hold path is the merge partition's
+scan hop inside the block, at the same +5.4 ps as in the partition's own
+run. Launch and capture arrive at 244.0 and 291.2 ps through the top's
+spine, and 34.9 ps of reconvergence pessimism come back. The ring clock's
+worst paths in the top's run are +2361.4 ps of setup (``ring_in_valid`` to
+``ring_out_data[0]``) and +10.4 ps of hold (between two status word
+flops).
+
+4.2 Hand-off targets of release 1.0.1
+-------------------------------------
+
+Release 1.0.1 changes the hand-off target of the ECO, which now also
+copies the routed ECO database and the top's GDS with the ECO partition.
+The clone of release 3 was moved to the 1.0.1 scripts after the run, and
+``make handoff`` ran once more on its build folder with an empty HOME. It
+ended with exit code 0 after 217 seconds, built no stage again (every
+stage's input hash was unchanged), and wrote the four folders afresh. The
+ECO's folders held the files below.
+
+.. code-block:: text
+
+   build/handoff/eco/qfm_merge: qfm_merge.budgets.txt qfm_merge.def
+     qfm_merge.func.sdc qfm_merge.gds qfm_merge.lef qfm_merge.odb
+     qfm_merge.shift.sdc qfm_merge.spef qfm_merge.v qfm_merge_fast.lib
+     qfm_merge_slow.lib qfm_merge_typical.lib
+   build/handoff/eco/qfm_top: qfm_top.gds

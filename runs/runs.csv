@@ -49,3 +49,4 @@ so_topt scan-out band repeaters,qfm_top,6_final scratch (19375e3 placement; 2310
 eco_merge so_ecot,qfm_merge_eco,6_final scratch (closure merge database; mend stage; routing and drc PASS; 2 cells added),12.9,0.0,5.4,0,0,
 release 2 936a281,qfm_top,6_final (make signoff clean; all five configurations SIGNOFF PASS --release),38.3,0.0,7.5,0,0,
 release 1 cec62a0,qfm_top,6_final (make signoff clean; top routing/lvs 2 M3 markers; records missing),38.4,0.0,6.9,0,2,
+release 3 f07d5b0,qfm_top,6_final (make signoff clean with the locked limits beside the clone; all five configurations SIGNOFF PASS --release; figures equal release 2),38.3,0.0,7.5,0,0,
