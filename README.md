@@ -12,30 +12,41 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 ## Status
 
-**Release 1.0** is commit 936a281. Every level of the frozen design and of
-the ECO reads SIGNOFF PASS in `signoff run --release`, and the scan shift,
-the own target checks, flat timing of both designs and `make handoff` pass,
-all in the one clean run below. The lock check compares the project with
-locked limits kept outside the repository, so in the clean clone it reads
-N/A; `signoff lock` in the working copy reads LOCK PASS.
+**Release 1.0.1** is commit 3eb9762. Every level of the frozen design and
+of the ECO reads SIGNOFF PASS in `signoff run --release`, and the scan
+shift, the own target checks, flat timing of both designs and `make
+handoff` pass, all in the one clean release run below.
+
+Release 1.0.1 changes no design, flow or constraint file of release 1.0
+(commit 936a281). It adds the routed ECO database (ODB and DEF) and the top
+GDS with the ECO partition to `make handoff`, bounds weakness W2 with a
+programming rule of `AGE` and a bank testbench (`make age-bench`, in CI),
+adds `make eco-patch-fault`, which shows the ECO patch stage's final proof
+failing on a bad patch, and brings the integration notes, the ECO record
+and the release record to the release run. Later commits change only the
+README.
 
 The figures below come from one `make signoff` on a clean clone of commit
-936a281, with an empty build folder and an empty HOME (run "release 2",
-221 minutes, `runs/release.rst`). That target builds every level and
-the ECO from the RTL, runs `signoff run --release` on each configuration,
-the scan shift simulation on the final databases, the own target checks,
-flat timing of the frozen and of the ECO design, and `make handoff`. Later
-commits change only the README and the run records.
+f07d5b0, whose design, flow and constraints are those of 1.0 and 1.0.1,
+with an empty build folder, an empty HOME and the locked limits beside the
+clone, so that the lock check is judged (run "release 3", 264
+minutes, `runs/release.rst`). Every figure equals that of release 1.0's own
+run (release 2). That target builds every level and the ECO from the RTL,
+runs `signoff run --release` on each configuration, the scan shift
+simulation on the final databases, the own target checks, flat timing of
+the frozen and of the ECO design, and `make handoff`. The hand-off targets
+of 1.0.1 then ran once on that build and wrote every file, the ECO database
+and the top GDS with the ECO partition too.
 
 | Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
 |---|---|---|---|---|---|---|---|
-| `qfm_bank` | SIGNOFF PASS | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
-| `qfm_merge` | SIGNOFF PASS | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
-| `qfm_top` | SIGNOFF PASS | +38.3 ps | +7.5 ps | +28.3 ps | 0.92% / 0.76% | 154.3 mW | 3,642 / 7,890 |
-| `qfm_merge_eco` | SIGNOFF PASS | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
-| `qfm_top_eco` | SIGNOFF PASS | +38.3 ps | +7.5 ps | +28.3 ps | 0.91% / 0.76% | 154.3 mW | 3,642 / 7,890 |
+| `qfm_bank` | SIGNOFF PASS, 28 checks | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
+| `qfm_merge` | SIGNOFF PASS, 28 checks | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
+| `qfm_top` | SIGNOFF PASS, 30 checks | +38.3 ps | +7.5 ps | +28.3 ps | 0.92% / 0.76% | 154.3 mW | 3,642 / 7,890 |
+| `qfm_merge_eco` | SIGNOFF PASS, 30 checks | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
+| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +38.3 ps | +7.5 ps | +28.3 ps | 0.91% / 0.76% | 154.3 mW | 3,642 / 7,890 |
 
-Own checks of the same run, which `make signoff` ended with exit code 0 after 221 minutes: the scan shift simulation passed through every chain of the final databases of all three levels, and its protocol check failed as intended on a 1250 ps clock. Every own target check passed (utilization 54.42% and 52.83% after scan, SLVT shares, channels, clock trees, IR drop in sum 2.116% VDD and 1.949% VSS). Flat timing passed all 16 items, frozen and ECO, setup and hold at SS and FF in func and shift (frozen: setup +40.5 ps func SS, hold +5.4 ps func FF; ECO: +40.6 ps and +5.4 ps). `make handoff` wrote every view of the three levels and of the ECO partition.
+Own checks of the same run, which `make signoff` ended with exit code 0: the scan shift simulation passed through every chain of the final databases of all three levels, and its protocol check failed as intended on a 1250 ps clock. Every own target check passed (utilization 54.42% and 52.83% after scan, SLVT shares, channels, clock trees, IR drop in sum 2.116% VDD and 1.949% VSS). Flat timing passed all 16 items, frozen and ECO, setup and hold at SS and FF in func and shift (frozen: setup +40.5 ps func SS, hold +5.4 ps func FF; ECO: +40.6 ps and +5.4 ps).
 
 Closed in the closure pass:
 
@@ -65,9 +76,15 @@ Closed in the closure pass:
 
 Open and known weaknesses:
 
-- Weakness W2 stays open with its reason (specification, section 5.2): with
-  the age evictor on, a 4-bit stamp can alias, so a resident can outlive
-  its age limit.
+- Weakness W2 stays open (specification, section 5.2): with the age
+  evictor on, the 4-bit stamp can alias, so a resident can outlive its age
+  limit and survive a drain. It cannot arise under sustained input to one
+  bank when (16 - limit) x 2^(8 + shift) is at least 11,842 cycles, and a
+  survivor then leaves within limit x 2^(8 + shift) + 11,844 cycles of the
+  drain (+ 964 without input). The reset value of `AGE` (limit 4, shift 0)
+  lies outside that region. `make age-bench` shows the alias, the bounds
+  and the rule's edge on the bank RTL (`runs/age_alias.rst`). Input that
+  stops and starts, with drains, is not bounded.
 - The surviving mutants are listed with their reasons in the design review
   (section 5): 2 of 30 at the top, 1 of 30 and 1 of 20 in the bank, 2 of 20
   in the merge partition and in the merge ECO.
@@ -75,6 +92,11 @@ Open and known weaknesses:
   die of this size. The memories have typical-only timing views, so paths
   through them are estimates. The static IR solver draws each partition's
   current at one point of every pin.
+- The ECO's mending stage counts the nets whose wire shapes it changed
+  (88 in the release run). It leaves out 17 clock nets whose pin segments
+  lost their taper mark and 9 nets that gained a router patch, which the
+  frozen check counts among its 148 rerouted nets (`runs/eco_merge.rst`,
+  section 10).
 - The top's repair stage rerouted the two nets at the detailed route's
   markers at VSS via stacks in the north band; the rows under those strap
   pairs stay a place where the router can leave markers.
@@ -97,6 +119,12 @@ their typical-only views and are estimates.
 | Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.92% (VDD); top and bank 2.12% (VDD), 1.95% (VSS) | merge 0.62%, top 0.91% | `signoff` ir, `make targets` |
 | ECO share | under 3% of instances | | 2 cells added of 30,045 (0.0067%) | `signoff` goals |
 | DRC, LVS, routing | clean | clean at every level | clean | `signoff` drc, lvs, routing |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power only | 0 nets above M6 in the partitions, 0 above M7 at the top, 0 signal nets on M8 and M9 | same | `signoff` routing |
+| SLVT share | at most 25% of cells at every level | bank 16.50%, merge 3.58%, top 7.31% | not measured on the ECO database (2 cells added) | `make targets` |
+| Channels between partitions | at most 12 um | widest 10.014 um (u_merge to u_bank2) | same placement | `make targets` |
+| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +1017.5 ps top at SS; hold +6.1, +5.4, +7.5 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
+| Ring clock | 5 ns (200 MHz), asynchronous | setup +2361.4 ps at SS, hold +10.4 ps at FF (top, ring_clk paths) | same | `signoff` slack, top |
+| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +38.3 ps (`exp_rsp_owner[18]` to `scan_out[20]`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
 
 ## Use
 
@@ -115,6 +143,7 @@ Other targets are listed below.
 | Target | What it does |
 |---|---|
 | `make bench` | every testbench run in Verilator, with the figures |
+| `make age-bench` | bank testbench of the age stamp alias bound, with its two intended failures |
 | `make xcheck` | the four-state Icarus simulation after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make model-check` | the reference model's self-test |
@@ -126,8 +155,10 @@ Other targets are listed below.
 | `make targets`, `targets-selftest` | own checks of the targets, and their failure on bad inputs |
 | `make flat-timing` | flat timing of the whole block in `sta`, from the levels' sign-off runs |
 | `make signoff` | every level and the ECO to GDS, `signoff --release` on each, scan shift, own checks, flat timing |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of each level in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, constraints and budgets of each level in `build/handoff`, and in `build/handoff/eco` the ECO partition's views, its routed database (ODB, DEF) and the top GDS with it |
 | `make eco-merge`, `eco-signoff` | the ECO of the merge partition on its frozen routed database, and its sign-off |
+| `make eco-top-gds` | the top's GDS with the ECO partition merged |
+| `make eco-patch-fault` | the ECO patch stage with one added cell inverted, which must stop on its final proof (FLW-0205) |
 | `make eco-bench`, `eco-bench-frozen` | the ECO bench on the patched RTL, and its facing run failing on the frozen RTL |
 | `make pictures` | routed layout pictures in `doc/images` |
 
