@@ -97,6 +97,14 @@ Open and known weaknesses:
   lost their taper mark and 9 nets that gained a router patch, which the
   frozen check counts among its 148 rerouted nets (`runs/eco_merge.rst`,
   section 10).
+- The scan shift simulation of the top holds the partitions as empty
+  modules, so the top's gated links to the partition chains are not
+  simulated there; each partition's chains are simulated on its own
+  database.
+- The top's repair stage read 370.8 ps of slew at SS on
+  `u_bank0/scan_in[1]` with the flow's own extraction, a link live only in
+  shift, while the top's sign-off reads no pin over 320 ps. The cause of the
+  difference is not known (`doc/integration.rst`, section 10.4).
 - The top's repair stage rerouted the two nets at the detailed route's
   markers at VSS via stacks in the north band; the rows under those strap
   pairs stay a place where the router can leave markers.
