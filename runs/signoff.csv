@@ -50,11 +50,11 @@ qfm_top,die_area_um2,70299.2
 qfm_top,die_aspect,4
 qfm_top,excepted_endpoints,356
 qfm_top,exceptions,12
-qfm_top,hold_slack_ns,0.006908
+qfm_top,hold_slack_ns,0.006842
 qfm_top,max_delays_ns,1.25
 qfm_top,period_ns,1.25
 qfm_top,power_mw,154.346
-qfm_top,setup_slack_ns,0.038395
+qfm_top,setup_slack_ns,0.179316
 qfm_top,synth_cells,3642
 qfm_top,timed_endpoints,8478
 qfm_top,wire_length_um,298913
@@ -66,11 +66,11 @@ qfm_top_eco,die_area_um2,70299.2
 qfm_top_eco,die_aspect,4
 qfm_top_eco,excepted_endpoints,356
 qfm_top_eco,exceptions,12
-qfm_top_eco,hold_slack_ns,0.006908
+qfm_top_eco,hold_slack_ns,0.006842
 qfm_top_eco,max_delays_ns,1.25
 qfm_top_eco,period_ns,1.25
 qfm_top_eco,power_mw,154.332
-qfm_top_eco,setup_slack_ns,0.038395
+qfm_top_eco,setup_slack_ns,0.179231
 qfm_top_eco,synth_cells,3642
 qfm_top_eco,timed_endpoints,8478
 qfm_top_eco,wire_length_um,298913
