@@ -52,3 +52,4 @@ release 1 cec62a0,qfm_top,6_final (make signoff clean; top routing/lvs 2 M3 mark
 release 3 f07d5b0,qfm_top,6_final (make signoff clean with the locked limits beside the clone; all five configurations SIGNOFF PASS --release; figures equal release 2),38.3,0.0,7.5,0,0,
 top-2 0eea2c8,qfm_top,5_3_eco (work build on release 3 partitions; slew limit in the flow's mode: 15 band links; 53 pins over 288 ps left),0.0,0.0,,0,0,
 top-3 364da6e,qfm_top,6_final (work build on release 3 partitions; 8 threads; top sign-off passes all but levels and record; flow mode -9.9 ps on scan_in[17] to u_bank3),179.3,0.0,6.8,0,0,
+top-4 364da6e+grid,qfm_top,6_final (work build: single-cut rail stacks on top-3 synthesis and release 3 partitions; 4 threads; route clean at pass 7; IR 0.990% VDD 0.964% VSS),179.0,0.0,7.4,0,0,

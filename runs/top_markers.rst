@@ -142,26 +142,71 @@ within these two tracks.
 4. Route
 ========
 
-A detailed route of the band nets on the patched grid was started twice on
-a copy of the release database and was stopped both times by the machine's
-out-of-memory killer (12 GB each, beside two full routes), so the patch has
-no routing result.
+Two earlier detailed routes of the patched grid, on a copy of the release
+run's database, were stopped by the machine's out-of-memory killer (12 GB
+each, beside two full routes) and gave no result.
 
-The rebuilt top of work run top-3 (commit 364da6e, the release grid) ended
-its detailed route on one marker of the same kind, which its repair stage
-routed again to zero markers:
+Work run top-4 then built the top with the patch from the floorplan on,
+with the synthesised netlist of work run top-3 (design and flow of commit
+364da6e, the release grid) and the partitions of release run 3, at 4
+threads. Its grid passed pdngen's connection check (PSM-0040 on VDD and
+VSS). The router's marker counts after each pass are listed below beside
+those of top-3 (8 threads) and of release run 4 (commit 3c9d25c, 4 threads,
+a clean clone), both on the release grid.
 
-.. code-block:: text
+================ ========================================== ====== =========
+Run              Markers after each pass                    Time   Peak
+================ ========================================== ====== =========
+top-3, 8 threads 6878, 1471, 826, 67, 33, 12, 12, then 1    46.7   14.2 GB
+                 from pass 8 to pass 18                     min
+release run 4,   6934, 1391, 828, 73, 26, 22, 22, 4, 3, 3,  54.6   13.4 GB
+4 threads        3, 1, 1, 0                                 min
+top-4, 4 threads 5499, 1213, 774, 43, 1, 1, 0               35.2   15.9 GB
+                 (patched grid)                             min
+================ ========================================== ====== =========
 
-   violation type: Metal Spacing
-           srcs: net:VSS net:scan_en_tree_0_18
-           bbox = (208.2960, 123.0890) - (208.3140, 123.1030) on Layer M3
-   [INFO FLW-0197] 1 signal nets at router markers: scan_en_tree_0_18
+In release run 4 the router's report after pass 5 held 22 markers, every
+one on M3 and 16 of them against VSS and 6 against VDD, at the rail
+stacks; after pass 10 it held 3 (M3, two VSS and one VDD), and the route
+ended clean at pass 14. In top-4 the report after pass 5 held one marker,
+a short on M6 between ``clknet_leaf_11_clknet_tap_clk_1`` and u_bank1's
+obstruction at (202.04, 115.26) um, and none at a rail stack. The route
+ended clean at pass 7 and the repair stage read ``FLW-0197 0 signal nets at
+router markers``. With the release grid the ending depends on the run: one
+marker left at 8 threads, none at 4.
 
-5. Not checked
-==============
+The top's sign-off on top-4 (``signoff run signoff/qfm_top.toml --only
+placement,macros,grid,routing,power,ir,drc,lvs,parasitics,electrical,slack,clocks``,
+and ``--only power,ir`` again with the partitions' runs of release run 3
+beside it, since the first run had no partition power) passed every check
+it ran. Its figures beside top-3's are below.
 
-The patched grid was not routed, its static IR drop with single cuts was
-not computed, and its DRC was not run. The markers therefore stay with the
-repair stage, which reroutes the nets at them, and the patch waits for a
-top run that can route it and run the top's sign-off on it.
+=============================== ================ ================
+Figure                          top-3            top-4
+=============================== ================ ================
+Func setup, SS                  +179.3 ps        +179.0 ps
+Func hold, FF                   +6.8 ps          +7.4 ps
+Static IR drop VDD              0.915%           0.990%
+                                (u_bank3)        (clkbuf_pad_27)
+Static IR drop VSS              0.761%           0.964%
+                                (u_bank2)        (clkbuf_pad_2)
+Routing (opens, shorts, rules)  0, 0, 0          0, 0, 0
+DRC deck, sampled windows       pass             pass (152 of 756)
+LVS                             pass             pass
+=============================== ================ ================
+
+The single cuts raise the top's worst drop by 0.07 points on VDD and 0.20
+on VSS, and move it from the partitions' pins to the clock buffers under
+the north band's straps, near (245.5, 125.6) and (212.9, 125.3) um. With
+the bank's 1.20% and 1.19% the sum would be 2.19% and 2.15%, against 3%.
+
+5. Not done
+===========
+
+The patch is not in the flow. It was measured on one work run only; the
+clean release run of release 1.1 (release run 4) was already running on the
+release grid. The release grid still relies on the repair stage, which
+reroutes any net at a marker, and in release run 4 the route ended without
+one. The patch is the grid of the top's next revision, whose release run
+must then take its IR drop and DRC figures. The own target checks
+(``make targets``) and flat timing were not run on top-4.
