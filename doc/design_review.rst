@@ -154,20 +154,22 @@ W4    minor     At the reset value of AGE, limit 4 with      Reset value limit 2
                                                                                                           departures 1,307 to 2,191 cycles after
                                                                                                           insert at the reset value.
 W5    minor     The top's own chains were stitched from the  Each top chain runs out along one half of    Flat timing and the top's sign-off of
-                west pins in nearest-neighbour order, so     its flops and back along the other, and the  the work run top-3 (runs/top_chains.rst).
-                chain 20 ended at ``exp_rsp_owner[18]`` at   stitching ends it in an AND with             Chip scan simulation (``make chip-scan``)
-                the east end and ran the die to              ``test_mode``, so ``scan_out[22:20]`` are 0  with all 23 outputs held at 0 while
-                ``scan_out[20]``: the worst func path of     in func (specification 12.4). No timing      ``test_mode`` is 0.
-                the block (+40.5 ps flat, release run 3).    exception.
-W6    minor     The partitions' timing views carry no slew   The top's func and shift constraints set     Top sign-off of the work run top-3
-                limit, so neither the top's sign-off nor     the kit's 320 ps on the design, and the      (runs/top_slew_correlation.rst).
-                ``repair_design`` held the partition pins.   routed repair stage sets it too. Set in the
+                west pins in nearest-neighbour order, so     its flops and back along the other, and the  release run 4: worst func setup +82.1 ps
+                chain 20 ended at ``exp_rsp_owner[18]`` at   stitching ends it in an AND with             flat and +179.5 ps at the top, both
+                the east end and ran the die to              ``test_mode``, so ``scan_out[22:20]`` are 0  functional (runs/top_chains.rst). Chip
+                ``scan_out[20]``: the worst func path of     in func (specification 12.4). No timing      scan simulation (``make chip-scan``)
+                the block (+40.5 ps flat, release run 3).    exception.                                   with all 23 outputs held at 0 while
+                                                                                                          ``test_mode`` is 0.
+W6    minor     The partitions' timing views carry no slew   The top's func and shift constraints set     Top sign-off of release run 4: 0 pins
+                limit, so neither the top's sign-off nor     the kit's 320 ps on the design, and the      over 320 ps, worst 275.0 ps; work run
+                ``repair_design`` held the partition pins.   routed repair stage sets it too. Set in the  top-3 (runs/top_slew_correlation.rst).
                 ``u_bank0/scan_in[1]`` read 370.8 ps at SS   flow's placement it hid the links from the
                 in both extractions, unchecked.              band repeaters, so the flow's mode has none.
 W7    minor     The top's gates on the partition chains,     Gate-level shift of the whole block from     ``make chip-scan``, ``chip-scan-eco`` and
                 the band repeaters on their links and the    the top's ports, frozen and with the ECO     ``chip-scan-fault`` (runs/chip_scan.rst).
                 partition chains seen from the west end      merge partition, in ``make signoff``.
-                were never simulated together.
+                were never simulated together.                                                            Release run 4: both pass, fault fails
+                                                                                                          chain 5 alone.
 ===== ========= ============================================ ============================================ ==========================================
 
 5. Surviving mutants

@@ -177,14 +177,14 @@ clock has a separate tree in the top.
 
 The insertion delays are listed below. Each is the mean clock arrival at the
 registers from the level's own clock pin, with extracted parasitics, from
-the release run.
+the release run of release 1.1 (release run 4, commit 3c9d25c).
 
 ========== ================================ ========== ========== ========== =======================
 Clock      Registers                        SS         TT         FF         Source
 ========== ================================ ========== ========== ========== =======================
-clk        top's own                        453.1 ps   336.8 ps   272.4 ps   clocks item, top
+clk        top's own                        451.2 ps   335.1 ps   270.9 ps   clocks item, top
                                                                              sign-off
-ring_clk   top's own                        251.1 ps   190.7 ps   157.5 ps   clocks item, top
+ring_clk   top's own                        247.4 ps   187.8 ps   154.9 ps   clocks item, top
                                                                              sign-off
 clk        bank, from the bank's pin        235.3 ps   173.2 ps   139.1 ps   clocks item, bank
                                                                              sign-off
@@ -192,33 +192,32 @@ clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   clo
                                                                              sign-off
 clk        ECO merge, from the merge pin    253.4 ps   184.9 ps   147.7 ps   clocks item, merge
                                                                              ECO sign-off
-clk        every register and memory of     451.4 ps   339.4 ps   277.5 ps   see below
+clk        every register and memory of     454.2 ps   \-         \-         see below
            the block, flat (33,167 clock
            pins)
 ========== ================================ ========== ========== ========== =======================
 
 The rows of the sign-off runs are the mean arrivals that their clocks items
 give at each corner. The flat SS figure is that of the clock tree check of
-the release run's ``make targets``. The flat TT and FF figures were read
-with the project's flat loader (``scripts/targets/load_levels.tcl``) on
-copies of the release run's top, bank and merge sign-off runs, over the same
-clock pins as the clock tree check, which their read at SS matched. The
-flat skew is 61.6 ps at SS against the specification's 100 ps (clock tree
-check). In the flat loader's read at SS, the registers of u_bank0, u_bank1,
-u_bank2 and u_merge average 447.0 to 451.4 ps, those of the top 453.1 ps,
-and those of u_bank3, the farthest bank from ``clk``, 461.1 ps.
+the release run's ``make targets`` (454.2 ps over 33,167 clock pins), with
+a flat skew of 68.8 ps at SS against the specification's 100 ps. The flat
+TT and FF figures were not read on release run 4. Release run 3, whose
+partitions are the same, read 339.4 and 277.5 ps with the project's flat
+loader (``scripts/targets/load_levels.tcl``), and its top's own registers
+then averaged 336.8 and 272.4 ps, about 1.5 ps above release run 4's.
 
-The chip's tree should balance ``clk`` against about 451 ps at SS, the flat
+The chip's tree should balance ``clk`` against about 454 ps at SS, the flat
 figure. The top's clock stage of the release run balanced the tree
-to a target of 447.0 ps at SS, and to 448.2 ps after detailed placement,
+to a target of 447.0 ps at SS, and to 451.4 ps after detailed placement,
 where it added no stage (``FLW-0173`` in
 ``build/qfm_top/logs/4_1_cts.log``). After that stage the flow's own
-estimate puts the arrival at the partition clock pins between 219.5 ps
+estimate puts the arrival at the partition clock pins between 218.2 ps
 (u_merge) and 239.1 ps (u_bank3) at SS
 (``build/qfm_top/reports/4_1_cts_summary.txt``). The top's Liberty view
 at SS (``build/qfm_top/qfm_top_slow.lib``) gives a minimum and maximum clock
-tree path on ``clk`` of 222.3 and 244.0 ps for the rising edge. These lie near the arrival at the partitions' clock pins and leave out
-the partitions' own trees, so they are not a measure of the registers'
+tree path on ``clk`` of 224.0 and 253.0 ps for the rising edge. These lie
+near the arrival at the partitions' clock pins and leave out the
+partitions' own trees, so they are not a measure of the registers'
 insertion.
 
 4. Resets
@@ -439,7 +438,10 @@ pattern through all 23 chains from the top's ports at the lengths above and
 checks that every held ``scan_out`` bit stays 0 while ``test_mode`` is 0 and
 every ``scan_in`` bit toggles. ``make chip-scan-fault`` runs it again with
 one partition link moved to another net and passes only when that chain
-fails.
+fails. In release run 4 both designs passed with all 23 outputs held (about
+7 minutes of simulation each at 0.55 GB), and the broken link failed chain 5
+alone: ``SCAN fault chain 5 u_bank1 chain 1 ... FAIL (260 of 1894 bits
+wrong)``.
 
 7.2 Test protocol
 -----------------
@@ -588,7 +590,8 @@ files of section 9.1 in all four folders and, in ``build/handoff/eco``,
 10.1 Verdicts
 -------------
 
-The frozen design and the ECO are signed off. In the release run every
+The frozen design and the ECO are signed off. In the release run of
+release 1.1 (release run 4, commit 3c9d25c) every
 configuration gave SIGNOFF PASS with ``--release``, and the project's own
 checks and the hand-off passed. The verdicts are listed below, from the last
 line of each log in ``build/signoff_logs``, with the worst func slacks of
@@ -601,11 +604,11 @@ Configuration     Verdict       Setup, SS  Hold, FF  Checks
                                                      rebuilt, levels, goals, faults
 ``qfm_merge``     SIGNOFF PASS  +13.8 ps   +5.4 ps   28 passed; not applicable: frozen, antenna,
                                                      rebuilt, levels, goals, faults
-``qfm_top``       SIGNOFF PASS  +38.3 ps   +7.5 ps   30 passed; not applicable: frozen, antenna,
+``qfm_top``       SIGNOFF PASS  +179.5 ps  +6.3 ps   30 passed; not applicable: frozen, antenna,
                                                      rebuilt, faults
 ``qfm_merge_eco`` SIGNOFF PASS  +12.9 ps   +5.4 ps   30 passed; not applicable: antenna, rebuilt,
                                                      levels, faults
-``qfm_top_eco``   SIGNOFF PASS  +38.3 ps   +7.5 ps   31 passed; not applicable: antenna, rebuilt,
+``qfm_top_eco``   SIGNOFF PASS  +179.4 ps  +6.3 ps   31 passed; not applicable: antenna, rebuilt,
                                                      faults
 ================= ============= ========== ========= ===========================================
 
@@ -624,14 +627,18 @@ Check                     Result
                           four, the merge partition's four and the top's own three), no
                           bit wrong, and the protocol check failed on a 1250 ps clock as
                           it must
-``make targets``          every check PASS: SLVT 16.50% (bank), 3.58% (merge) and 7.31%
+``make chip-scan``,       SCAN PASS on the frozen and the ECO design, all 23 chains from
+``chip-scan-eco``,        the top's ports and every scan output held at 0 while
+``chip-scan-fault``       ``test_mode`` is 0; the broken link failed chain 5 alone
+                          (section 7.1)
+``make targets``          every check PASS: SLVT 16.50% (bank), 3.58% (merge) and 8.15%
                           (top), utilization after scan 54.42% and 52.83%, widest
                           channel 10.014 um, clock trees (section 3.2), IR drop in sum
                           2.116% (VDD) and 1.949% (VSS)
 ``make flat-timing``      8 of 8 items PASS, setup and hold at SS and FF in func and
-                          shift, worst setup +40.5 ps (func, SS), worst hold +5.4 ps
-                          (func and shift, FF)
-``make eco-flat-timing``  8 of 8 items PASS on the ECO design, worst setup +40.6 ps
+                          shift, worst setup +82.1 ps (func, SS, inside u_bank0's B2
+                          stage), worst hold +5.4 ps (func and shift, FF)
+``make eco-flat-timing``  8 of 8 items PASS on the ECO design, worst setup +82.1 ps
                           (func, SS), worst hold +5.4 ps (func and shift, FF)
 ``make handoff``          ten views of each level and of the ECO partition in
                           ``build/handoff`` (section 9.2)
@@ -644,27 +651,34 @@ The misses of the closure pass, and the router markers that failed the top
 of release 1, were closed by the band repeaters on the partitions' scan
 output links, the gates on the partition chains' scan inputs (section 7.1)
 and the top's routed repair stage, which reroutes the nets at any router
-marker. The figures before and after are listed below.
+marker. Release 1.1 then ordered and gated the top's own chains and set the
+slew limit on the partition pins in the top's constraints. The figures are
+listed below: the closure pass, release run 3 (release 1.0.1) and release
+run 4 (release 1.1).
 
-========================= ============================================ ============================================
-Item                      Before                                       Release run
-========================= ============================================ ============================================
-Top slew at SS            2 pins over 320 ps, worst 350.1 ps on        0 pins over, worst 270.2 ps on
-                          ``wire6079/A`` (electrical item, closure     ``wire6117/A`` (electrical item, top
-                          top sign-off)                                sign-off)
-Flat timing, func SS      -19.4 ps, ``scan_in[13]`` to the SI pin of   +40.5 ps, ``exp_rsp_owner[18]`` to
-                          ``u_bank2/u_input.held_quad[39]`` (flat      ``scan_out[20]``, a chain of the top
-                          check of the closure pass)                   (``make flat-timing``)
-Top router markers        2 at the end of the route, one of them a     2 at the end of the detailed route, 0
-                          short to VSS that failed lvs (release 1,     after the repair stage rerouted their
-                          commit cec62a0)                              2 nets (``5_3_eco`` log)
-========================= ============================================ ============================================
+=============== ================================ ================================ ================================
+Item            Closure pass                     Release run 3                    Release run 4
+=============== ================================ ================================ ================================
+Top slew at SS  2 pins over 320 ps, worst        0 pins over, worst 270.2 ps on   0 pins over 320 ps, partition
+                350.1 ps on ``wire6079/A``       ``wire6117/A``; partition pins   pins included, worst 275.0 ps
+                                                 not held (370.8 ps on            on ``u_bank0/in_quad[155]``
+                                                 ``u_bank0/scan_in[1]``)
+Flat timing,    -19.4 ps, ``scan_in[13]`` to     +40.5 ps,                        +82.1 ps, ``u_bank0/_37458_``
+func SS         the SI pin of                    ``exp_rsp_owner[18]`` to         to ``b2_old[2]`` of
+                ``held_quad[39]`` in u_bank2     ``scan_out[20]``, a chain of     u_bank0's pipeline, a
+                                                 the top                          functional path
+Top router      \-                               2 at the end of the detailed     22 after pass 5, 0 at the end
+markers                                          route, 0 after the repair        of the detailed route (pass
+                                                 stage rerouted their 2 nets      14); the repair stage
+                                                                                  rerouted none
+=============== ================================ ================================ ================================
 
-The repair stage found the same two markers as in release 1, between VSS
-via stacks and the nets ``_2851_`` and ``scan_en_tree_0_62`` in the north
-band (``build/qfm_top/reports/5_2_route_drc.rpt``). It removed the wires of
-both nets and routed them again, and the router ended with no violation
-(``FLW-0197``, ``FLW-0192`` and ``DRT-0199`` in
+In release run 3 the repair stage found two markers between VSS via stacks
+and the nets ``_2851_`` and ``scan_en_tree_0_62`` in the north band, and
+routed both nets again. In release run 4 the router's markers lay at the
+same stacks after its fifth pass, and the route ended clean; the repair
+stage read no marker and added two buffers for the partition pins
+``u_bank0/scan_in[3]`` and ``[0]`` (``FLW-0191`` to ``FLW-0197`` in
 ``build/qfm_top/logs/5_3_eco.log``).
 
 10.3 ECO
@@ -705,10 +719,9 @@ The weaknesses below stay in the design and concern the chip.
   the specification, section 5.2. The bank testbench ``make age-bench``
   shows the alias and the bounds on the RTL, also at the reset value. The
   bounds assume that dispatch takes quads, and input that stops and starts,
-  with drains, is not bounded. The release run (section 10.1) built its
-  netlists, views and sign-off from RTL whose ``AGE`` reset to limit 4,
-  shift 0, so they differ from the RTL in this register default until the
-  next ``make signoff``.
+  with drains, is not bounded. Release 1.0.1 reset ``AGE`` to limit 4,
+  shift 0, outside the region; release 1.1 and its release run carry the
+  new reset value.
 - The memories are models with a typical view and no layout, so timing,
   power and IR drop near them are estimates, and the GDS needs their layouts
   before tape-out. The partitions' sign-off runs of the release run note
@@ -720,14 +733,17 @@ The weaknesses below stay in the design and concern the chip.
 - The drc check of the sign-off command runs its deck on a sample of each
   die's windows. In the release run it ran on 152 of the top's 756 windows,
   36 of the bank's 110 and 36 of the merge partition's 121.
-- The top's detailed route leaves markers beside the VSS via stacks of the
-  north band, and the release run is signed off only because the repair
-  stage rerouted the nets at them (section 10.2). The rows under those
-  strap pairs stay a place where the router can leave markers.
-- The partitions' timing views carry no slew limit, so the top's sign-off
-  of the release run did not hold the partition pins, and
-  ``u_bank0/scan_in[1]`` read 370.8 ps at SS against the 320 ps of the
-  bank's first cell (Design review of the plan, section 4, W6). The top's
-  func and shift constraints now set 320 ps on the design, and the routed
-  repair stage sets it too. A chip that reads the partition views on their
-  own must set the same limit.
+- The top's detailed route meets markers beside the rail via stacks under
+  the M7 straps of the north band. In release run 4 it held 22 of them after
+  its fifth pass and ended clean; in release run 3 it ended on two, which
+  the repair stage rerouted (section 10.2). Each stack's 0.51 um M3 pad
+  closes 16 M3 tracks over dense band logic. A grid with single-cut stacks
+  routed clean by the seventh pass in a work run, with the top's drop at
+  0.990% (VDD) and 0.964% (VSS), but it is not in release 1.1 (the router
+  markers record).
+- The partitions' timing views carry no slew limit. The top's func and
+  shift constraints set 320 ps on the design, and its routed repair stage
+  sets it too, so release run 4 held every partition pin: two bank scan
+  inputs were buffered from 354.5 and 352.8 ps, and the worst pin read
+  275.0 ps at SS (Design review of the plan, section 4, W6). A chip that
+  reads the partition views on their own must set the same limit.

@@ -142,12 +142,21 @@ of 20 in control logic, and the two survivors are those of the design
 review, section 5. ``make eco-bench`` passed all thirteen runs with the ECO
 testbench patch applied to the changed testbench.
 
-5. Not run
+5. Release run 4
+================
+
+The clean ``make signoff`` of commit 3c9d25c (release run 4) built the top's
+netlist, layout and views from the RTL with the new reset value. Its bench
+and coverage items passed at every level, and the workload bench read an
+input rate of 100% and an owner lookup of 5 cycles in the sign-off runs of
+the bank and the top (``bench_input_rate_pct`` and
+``bench_owner_latency_cycles``), as before the change. ``make age-bench``
+is in CI and was not part of that run.
+
+6. Not run
 ==========
 
-Gate-level simulation, equivalence, the flows and the full sign-off were not
-run. The netlists, databases and hand-off views of the release run still
-carry the old reset value until the next ``make signoff``. The bank and
-merge partitions' own sign-off configurations were not run, since neither
-partition holds the changed registers. The reference model has no ``AGE``
-state, because it models no time, and is unchanged.
+Gate-level simulation of the register default was not run on its own; the
+sign-off's gatesim and equiv items ran on the release run's top. The
+reference model has no ``AGE`` state, because it models no time, and is
+unchanged.

@@ -145,12 +145,29 @@ The steps took 7.0, 7.5 and 371 s for the frozen design (netlists, build
 and run) at 0.69, 1.12 and 0.55 GB, and 7.4, 7.8 and 373 s for the ECO.
 The three runs again shared the machine with the top's sign-off runs.
 
-5. Not simulated
+5. Release run 4
+================
+
+The clean ``make signoff`` of commit 3c9d25c (release run 4) ran the three
+targets on its own build, from ``build/signoff_logs/own.log``:
+
+.. code-block:: text
+
+   SCAN PASS chip frozen: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN frozen netlists 0:08.38 wall, 0.69 GB; build 0:11.50 wall, 1.12 GB; run 7:02.25 wall, 0.55 GB
+   SCAN PASS chip eco: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN eco netlists 0:11.10 wall, 0.69 GB; build 0:10.95 wall, 1.12 GB; run 7:17.45 wall, 0.55 GB
+   SCAN fault chain  5 u_bank1 chain 1 length  1342 arrival  1342 inversions  1342 FAIL (260 of 1894 bits wrong)
+   SCAN PASS chip fault: chain 5 fails alone with u_bank1/scan_in[1] on the net of u_bank1/scan_in[0]
+   SCAN fault netlists 0:10.42 wall, 0.69 GB; build 0:12.00 wall, 1.12 GB; run 7:37.09 wall, 0.55 GB
+
+The three ran side by side (``make -j 3``).
+
+6. Not simulated
 ================
 
 The simulation has no delays, so the links' timing is left to the shift
 mode of sign-off and to flat timing. Cells of every Vt run on the kit's RVT
 models, and every scan flop on the testbench's model. The functional inputs
 are open, both resets are held inactive, and no capture is compared, so the
-run shows shift alone. The runs on the rebuilt top are on a work build
-whose partitions come from release run 3, not on a clean ``make signoff``.
+run shows shift alone.

@@ -28,6 +28,11 @@ release 2 936a281  221 minutes   every configuration SIGNOFF PASS with
 release 3 f07d5b0  264 minutes   release 2 again, with the locked limits beside
                                  the clone; every configuration SIGNOFF PASS;
                                  own checks pass (section 4)
+release 4 3c9d25c  282 minutes   release 1.1: the top rebuilt with its own chains
+                                 ordered and gated, AGE reset 0x22 and the
+                                 partition-pin slew limit; every configuration
+                                 SIGNOFF PASS; own checks and chip-level scan
+                                 pass (section 5)
 ========= ======== ============= ==============================================
 
 2. Release 1 and what it changed
@@ -223,3 +228,112 @@ ECO's folders held the files below.
      qfm_merge.shift.sdc qfm_merge.spef qfm_merge.v qfm_merge_fast.lib
      qfm_merge_slow.lib qfm_merge_typical.lib
    build/handoff/eco/qfm_top: qfm_top.gds
+
+5. Release 4 (release 1.1)
+==========================
+
+Release 4 built commit 3c9d25c in a fresh clone with an empty build folder,
+an empty HOME and the locked limits beside the clone, at the flow's default
+thread count. Against release 3 it changes the top only: its own scan
+chains run out and back and end in an AND with ``test_mode``, ``AGE``
+resets to limit 2, shift 2, the top's func and shift constraints and its
+repair stage set a 320 ps slew limit on the design, ``make signoff`` runs
+the chip-level scan simulation and the floorplan check of the merge
+partition and the top, and runs/signoff.csv holds the top's func setup and
+hold recorded from work run top-3 with ``--record``. ``make signoff`` ended
+with exit code 0 after 282 minutes, and the verdicts were as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS qfm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qfm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The bank, the merge partition and the merge ECO read every slack, IR drop,
+power, cell count and outline of release 3. Their layouts come from the
+same RTL, flow and thread count; their bench and coverage items ran again
+on the top's new RTL. The top's figures moved as listed below.
+
+=============================== ======================= =======================
+Figure (top sign-off)           Release 3               Release 4
+=============================== ======================= =======================
+Func setup, SS                  +38.3 ps                +179.5 ps
+Func hold, FF                   +7.5 ps                 +6.3 ps
+Func hold, SS                   +28.3 ps                +29.2 ps
+Shift setup, SS                 +1017.5 ps              +1022.8 ps
+Cells synthesized / placed      3,642 / 7,890           3,674 / 7,914
+Clock slew, TT                  21.06 ps                21.49 ps
+Mean clk arrival, SS            453.1 ps                451.2 ps
+IR drop VDD / VSS               0.915% / 0.761%         0.915% / 0.761%
+Power, workload                 154.3 mW                154.3 mW
+Worst slew, SS                  270.2 ps (wire6117/A)   275.0 ps
+                                                        (u_bank0/in_quad[155])
+ECO top func setup, SS          +38.3 ps                +179.4 ps
+=============================== ======================= =======================
+
+The top's detailed route (4 threads) held 22 markers after its fifth pass,
+all on M3 at the north band's rail via stacks, 3 after the tenth, and ended
+clean at pass 14. The repair stage then read ``FLW-0197 0 signal nets at
+router markers``, and added 2 buffers for 2 partition pins above 288 ps at
+SS (``FLW-0191``, ``FLW-0192``). The router markers record gives the grid
+change that removes the stack markers and its work run.
+
+Own checks of the same run, from ``build/signoff_logs/own.log``:
+
+.. code-block:: text
+
+   SCAN PASS (scan-shift, every chain of the three levels' final databases;
+     its protocol check fails as intended on a 1250 ps clock)
+   SCAN PASS chip frozen: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN frozen netlists 0:08.38 wall, 0.69 GB; build 0:11.50 wall, 1.12 GB; run 7:02.25 wall, 0.55 GB
+   SCAN PASS chip eco: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN eco netlists 0:11.10 wall, 0.69 GB; build 0:10.95 wall, 1.12 GB; run 7:17.45 wall, 0.55 GB
+   SCAN fault chain  5 u_bank1 chain 1 length  1342 arrival  1342 inversions  1342 FAIL (260 of 1894 bits wrong)
+   SCAN PASS chip fault: chain 5 fails alone with u_bank1/scan_in[1] on the net of u_bank1/scan_in[0]
+   PASS slvt_share qfm_top: 8.15% SLVT (645 of 7914 cells), at most 25%
+   PASS clock_tree qfm_top skew: 68.8 ps over 33167 clock pins (at most 100 ps)
+   PASS clock_tree qfm_top insertion: 454.2 ps over 33167 clock pins (at most 600 ps)
+   PASS ir_drop VDD: 2.116% (at most 3%), top 0.915%, partition 1.201%
+   PASS ir_drop VSS: 1.949% (at most 3%), top 0.761%, partition 1.189%
+   PASS flat_timing qfm_top func SS setup: worst slack 0.0821 ns
+   PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+   PASS flat_timing qfm_top shift SS setup: worst slack 1.0228 ns
+   ECO: PASS flat_timing qfm_top func SS setup: worst slack 0.0821 ns
+   ECO: PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+
+The bank's and merge partition's SLVT shares (16.50%, 3.58%), utilization
+after scan (54.42%, 52.83%), clock trees and the widest channel (10.014 um)
+read as in release 3. ``make handoff`` wrote the ten views of each level
+and of the ECO partition, the ECO partition's routed database (ODB and
+DEF) and the top GDS with the ECO partition.
+
+5.1 Worst paths
+---------------
+
+From the release 4 sign-off runs and flat timing (func; clock arrivals from
+the level's clock pin). The partitions' paths are those of release 3
+(section 4.1).
+
+========= ====== ========= ===============================================================
+Level     Check  Slack     Start and end
+========= ====== ========= ===============================================================
+qfm_top   setup  +179.5 ps ``disp_ready`` (input port) to ``u_merge`` (partition pin)
+qfm_top   hold   +6.3 ps   ``ring_cfg_word[29]`` to ``ring_status_word[2]`` (SI pin,
+                           ring_clk)
+flat      setup  +82.1 ps  ``u_bank0/_37458_`` to ``u_bank0/u_pipeline.b2_old[2]``
+flat      hold   +5.4 ps   ``u_merge/g_bank[3].u_fifo.g_entry[4].data[55]`` to
+                           ``data[60]`` (SI pin)
+========= ====== ========= ===============================================================
+
+The top's setup path is now functional: ``disp_ready`` arrives with its
+560 ps budget, crosses the port buffer (34.9 ps) and meets the merge
+partition's pin, whose view asks 156.8 ps of setup, against 1457.4 ps of
+capture clock. The flat setup path lies inside u_bank0's B2 stage: 19
+cells, the largest two BUFx2 fanout buffers of 101.8 and 93.9 ps, launched at 492.0 ps and captured at 1672.1 ps with 47.5 ps of
+reconvergence pessimism back. The scan path to ``scan_out[20]`` of release
+3 no longer exists in func, since the chain's output is gated and the chain
+ends near the west end. The top's hold path is a scan hop on the ring
+clock (QN to SI, 29.6 ps).
+

@@ -85,3 +85,32 @@ check failed because the partitions' runs of release run 3 predate the
 func setup slack moved from +38.4 to +179.3 ps, beyond the 25 ps that the
 record allows. Both close only in a clean ``make signoff``, which rebuilds
 the partitions' runs, with ``--record``. That run was not made.
+
+4. Release run 4
+================
+
+The clean ``make signoff`` of commit 3c9d25c (release run 4, release 1.1,
+4 threads) rebuilt every level from the RTL and read the figures below. Its
+top's synthesis gave 3,674 cells, against 3,642 in the work run, so its
+layout is not the work run's.
+
+============================ ============================================
+Check, func SS setup         Release run 4 (3c9d25c)
+============================ ============================================
+Top sign-off                 +179.5 ps, ``disp_ready`` to ``u_merge``
+ECO top sign-off             +179.4 ps
+Flat timing                  +82.1 ps, ``u_bank0/_37458_`` to
+                             ``u_bank0/u_pipeline.b2_old[2]``
+Flat timing, ECO             +82.1 ps
+============================ ============================================
+
+The worst func path of the block is again the bank's B2 stage path (19
+cells), and the top's worst is the dispatch port into the merge partition. Hold at
+FF read +6.3 ps in the top's sign-off (a ring clock scan hop) and +5.4 ps in
+flat timing. Every configuration read SIGNOFF PASS with ``--release``,
+levels and record included, since runs/signoff.csv carries the top's
+figures recorded from the work run (+179.3 ps, within 25 ps of +179.5).
+``make scan-shift`` passed chains 20 to 22 at 388, 388 and 162 flops, and
+``make chip-scan`` held all 23 outputs at 0 while ``test_mode`` was 0
+(the release record, section 5).
+

@@ -153,3 +153,15 @@ sign-off runs come from release run 3, and it routed at 8 threads where
 release run's. Flat timing checks no slew. The partitions' own views still
 carry no limit, so a chip that reads them outside the top's constraints
 must set one.
+
+6. Release run 4
+================
+
+In the clean ``make signoff`` of commit 3c9d25c (release run 4, 4 threads)
+the top's repair stage read the same two partition pins over 288 ps at SS,
+``u_bank0/scan_in[3]`` at 354.5 ps and ``u_bank0/scan_in[0]`` at 352.8 ps,
+inserted two buffers (``RSZ-0038``) and left none over (``FLW-0194``). The
+top's sign-off then read 0 pins over 320 ps at SS, TT and FF in both modes,
+the worst 275.0 ps at SS on ``u_bank0/in_quad[155]``, and the ECO top the
+same. The partitions' own views still carry no limit.
+
