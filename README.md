@@ -12,88 +12,67 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 ## Status
 
-**Release 1.0.1** is commit 3eb9762, and it is the last signed-off
-release. Every level of the frozen design and of the ECO reads SIGNOFF PASS
-in `signoff run --release`, and the scan shift, the own target checks, flat
-timing of both designs and `make handoff` pass, all in the one clean
-release run below.
+**Release 1.1** is commit 3c9d25c, and it is the signed-off release. In one
+clean `make signoff` of that commit (release run 4, 282 minutes, an empty
+build folder, an empty HOME and the locked limits beside the clone), every
+level of the frozen design and of the ECO read SIGNOFF PASS in `signoff run
+--release`, and the scan shift, the chip-level scan simulation, the own
+target checks, flat timing of both designs and `make handoff` passed. The
+figures below come from that run unless another run is named. Later commits
+change only documents and run records.
 
-**After 1.0.1, not yet released.** Later commits change the top and its
-checks, towards release 1.1. The bank and merge partitions, their databases
-and the merge ECO do not change. Release 1.1 is not cut: no clean `make
-signoff` of these commits has run, so the figures in the table and in
-`doc/integration.rst` below are still those of release run 3, and the
-changes are shown only by the work run top-3 named with each.
+Release 1.1 changes the top from release 1.0.1 (commit 3eb9762). The bank
+and merge partitions, their databases and the merge ECO do not change:
+their layouts read every figure of release run 3.
 
 - The top's own scan chains (20 to 22) run out along one half of their
   flops and back along the other, so both ends lie at the west end, and
   end in an AND with `test_mode`, so every scan output is 0 in func without
-  a timing exception (W5, `runs/top_chains.rst`). In the work run top-3
-  (design and flow of commit 364da6e, 8 threads, on the partitions of
-  release run 3) the worst func setup path of the block is functional:
-  +179.3 ps in the top's sign-off (`disp_ready` into `u_merge`) and
-  +82.1 ps in flat timing (inside `u_bank0`'s pipeline), against +38.3 and
-  +40.5 ps on the chain 20 scan path before.
+  a timing exception (W5, `runs/top_chains.rst`). The worst func setup path
+  of the block is now functional: +82.1 ps in flat timing (inside
+  `u_bank0`'s B2 stage) and +179.5 ps in the top's sign-off (`disp_ready`
+  into `u_merge`), against +40.5 and +38.3 ps on the chain 20 scan path in
+  release 1.0.1.
 - `AGE` resets to limit 2, shift 2, inside the region where the
   programming rule rules out the stamp alias under sustained input; a
   resident expires 1,024 to 2,048 cycles after its insert (W4,
   specification 5.2, `runs/age_reset.rst`). The workload bench reads 100%
-  input rate and 5 cycles of owner lookup before and after, since it writes
-  `AGE` before its traffic.
-- The partitions' views carry no slew limit, so the top's sign-off did not
-  hold their pins, and `u_bank0/scan_in[1]` read 370.8 ps at SS in both
-  the flow's and sign-off's extraction. The top's func and shift
-  constraints and its routed repair stage now set 320 ps on the design
-  (W6, `runs/top_slew_correlation.rst`). In the work run the repair
-  buffered two bank pins, and sign-off passed with the worst pin at
-  263.6 ps.
+  input rate and 5 cycles of owner lookup, as before.
+- The partitions' views carry no slew limit, so the top's sign-off of
+  1.0.1 did not hold their pins (`u_bank0/scan_in[1]` read 370.8 ps at SS).
+  The top's func and shift constraints and its routed repair stage now set
+  320 ps on the design (W6, `runs/top_slew_correlation.rst`). The repair
+  buffered two bank scan inputs, and sign-off passed with the worst pin at
+  275.0 ps.
 - `make chip-scan`, `chip-scan-eco` and `chip-scan-fault` shift all 23
   chains at gate level through the top's final netlist with the netlists of
   the four banks and the merge partition (or the ECO partition), check that
   every scan output stays 0 while `test_mode` is 0, and must fail on a
-  broken link. They pass on the work run, take about 6.5 minutes each at
-  0.55 GB, and run in `make signoff` (W7, `runs/chip_scan.rst`).
+  broken link. In release run 4 both passed and the fault run failed chain
+  5 alone, each in about 7 minutes of simulation at 0.55 GB (W7,
+  `runs/chip_scan.rst`).
 - The floorplan check follows chains through the test mode gates, and runs
-  on the merge partition and the top in `make signoff`. On the top it had
-  read 0 of 20 partition links since those links were gated.
-- The top's sign-off of the work run passed every check but two. Its
-  levels check fails because the partitions' runs of release run 3 predate
-  the `AGE` change, and its record check fails because the func setup slack
-  moved from +38.4 to +179.3 ps. Both need the clean `make signoff` with
-  `--record`, which has not run. The ECO top's sign-off on the same work
-  run failed on the same two checks alone (func setup +179.2 ps) and took
-  43 minutes at 11.4 GB. Flat timing of the work run passed all 16 items,
-  frozen and ECO (func SS setup +82.1 ps, func FF hold +5.4 ps in both).
-
-Release 1.0.1 changes no design, flow or constraint file of release 1.0
-(commit 936a281). It adds the routed ECO database (ODB and DEF) and the top
-GDS with the ECO partition to `make handoff`, bounds weakness W2 with a
-programming rule of `AGE` and a bank testbench (`make age-bench`, in CI),
-adds `make eco-patch-fault`, which shows the ECO patch stage's final proof
-failing on a bad patch, and brings the integration notes, the ECO record
-and the release record to the release run.
-
-The figures below, unless a work run is named, come from one `make signoff` on a clean clone of commit
-f07d5b0, whose design, flow and constraints are those of 1.0 and 1.0.1,
-with an empty build folder, an empty HOME and the locked limits beside the
-clone, so that the lock check is judged (run "release 3", 264
-minutes, `runs/release.rst`). Every figure equals that of release 1.0's own
-run (release 2). That target builds every level and the ECO from the RTL,
-runs `signoff run --release` on each configuration, the scan shift
-simulation on the final databases, the own target checks, flat timing of
-the frozen and of the ECO design, and `make handoff`. The hand-off targets
-of 1.0.1 then ran once on that build and wrote every file, the ECO database
-and the top GDS with the ECO partition too.
+  on the merge partition and the top in `make signoff`.
+- runs/signoff.csv holds the top's moved figures, recorded with
+  `--record` from work run top-3.
 
 | Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
 |---|---|---|---|---|---|---|---|
 | `qfm_bank` | SIGNOFF PASS, 28 checks | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
 | `qfm_merge` | SIGNOFF PASS, 28 checks | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
-| `qfm_top` | SIGNOFF PASS, 30 checks | +38.3 ps | +7.5 ps | +28.3 ps | 0.92% / 0.76% | 154.3 mW | 3,642 / 7,890 |
+| `qfm_top` | SIGNOFF PASS, 30 checks | +179.5 ps | +6.3 ps | +29.2 ps | 0.92% / 0.76% | 154.3 mW | 3,674 / 7,914 |
 | `qfm_merge_eco` | SIGNOFF PASS, 30 checks | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
-| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +38.3 ps | +7.5 ps | +28.3 ps | 0.91% / 0.76% | 154.3 mW | 3,642 / 7,890 |
+| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +179.4 ps | +6.3 ps | +29.2 ps | 0.92% / 0.76% | 154.3 mW | 3,674 / 7,914 |
 
-Own checks of the same run, which `make signoff` ended with exit code 0: the scan shift simulation passed through every chain of the final databases of all three levels, and its protocol check failed as intended on a 1250 ps clock. Every own target check passed (utilization 54.42% and 52.83% after scan, SLVT shares, channels, clock trees, IR drop in sum 2.116% VDD and 1.949% VSS). Flat timing passed all 16 items, frozen and ECO, setup and hold at SS and FF in func and shift (frozen: setup +40.5 ps func SS, hold +5.4 ps func FF; ECO: +40.6 ps and +5.4 ps).
+Own checks of the same run, which `make signoff` ended with exit code 0:
+the scan shift simulation passed through every chain of the final databases
+of all three levels, and its protocol check failed as intended on a 1250 ps
+clock. The chip-level scan simulation passed on the frozen and the ECO
+design with all 23 outputs held. Every own target check passed (utilization
+54.42% and 52.83% after scan, SLVT 16.50%, 3.58% and 8.15%, channels, clock
+trees, IR drop in sum 2.116% VDD and 1.949% VSS). Flat timing passed all 16
+items, frozen and ECO (setup +82.1 ps func SS and hold +5.4 ps func FF in
+both). The release record is `runs/release.rst`, section 5.
 
 Closed in the closure pass:
 
@@ -128,9 +107,9 @@ Open and known weaknesses:
   resident can outlive its age limit and survive a drain. It cannot arise
   under sustained input to one bank when (16 - limit) x 2^(8 + shift) is at
   least 11,842 cycles, and a survivor then leaves within limit x 2^(8 +
-  shift) + 11,844 cycles of the drain (+ 964 without input). After 1.0.1
-  the reset value of `AGE` (limit 2, shift 2) lies inside that region;
-  release 1.0.1 resets it to limit 4, shift 0, outside. `make age-bench`
+  shift) + 11,844 cycles of the drain (+ 964 without input). In release
+  1.1 the reset value of `AGE` (limit 2, shift 2) lies inside that region;
+  release 1.0.1 reset it to limit 4, shift 0, outside. `make age-bench`
   shows the alias, the bounds and the rule's edge on the bank RTL, also at
   the reset value (`runs/age_alias.rst`, `runs/age_reset.rst`). Input that
   stops and starts, with drains, is not bounded.
@@ -146,40 +125,45 @@ Open and known weaknesses:
   lost their taper mark and 9 nets that gained a router patch, which the
   frozen check counts among its 148 rerouted nets (`runs/eco_merge.rst`,
   section 10).
-- In release 1.0.1 the top's scan shift simulation holds the partitions as
-  empty modules, and the partition pins have no slew limit in the top's
-  sign-off. Both are addressed after 1.0.1 but not yet in a release run.
-- The top's detailed route leaves markers beside the VSS rail via stacks
-  under the M7 straps of the north band (two in release run 3, one in the
-  work run), which the repair stage reroutes. Each stack's 0.51 um M3 pad
-  closes 16 M3 tracks over dense band logic. A grid with single-cut stacks
-  was built and checked for connection but not routed, and is not in the
-  flow (`runs/top_markers.rst`).
+- The partitions' own timing views carry no slew limit. The top's
+  constraints hold the partition pins at 320 ps, but a chip that reads the
+  views outside them must set the same limit.
+- The top's detailed route meets markers beside the rail via stacks under
+  the M7 straps of the north band: in release run 4 it held 22 after its
+  fifth pass and ended clean at pass 14; release run 3 ended on two, which
+  the repair stage rerouted. Each stack's 0.51 um M3 pad closes 16 M3
+  tracks over dense band logic. A grid with single-cut stacks routed clean
+  by pass 7 in work run top-4 and passed the top's sign-off checks that it
+  ran there (drop 0.990% VDD, 0.964% VSS, against 0.915% and 0.761%), but
+  it is not in release 1.1 and has had no clean release run
+  (`runs/top_markers.rst`).
+- The chip-level scan simulation has no delays, runs every Vt on RVT
+  models and compares no capture: it shows shift alone.
 
 ## Targets and results
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5%
-OCV, from `signoff` in the release run. Figures near the memories rest on
+OCV, from `signoff` in release run 4 (commit 3c9d25c). Figures near the memories rest on
 their typical-only views and are estimates.
 
 | Target | Limit | Frozen design | ECO | Check |
 |---|---|---|---|---|
-| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +38.3 ps | merge +12.9 ps, top +38.3 ps | `signoff` slack, func SS |
-| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +7.5 ps | merge +5.4 ps, top +7.5 ps | `signoff` slack, func FF |
+| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +179.5 ps; flat +82.1 ps | merge +12.9 ps, top +179.4 ps; flat +82.1 ps | `signoff` slack, func SS |
+| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +6.3 ps; flat +5.4 ps | merge +5.4 ps, top +6.3 ps; flat +5.4 ps | `signoff` slack, func FF |
 | Input rate | at least 99% | 100% | 100% | bench run `workload` |
 | Owner lookup | at most 6 cycles | 5 cycles | 5 cycles | bench run `workload` |
 | Die area | 69,600 to 71,000 um2 | 70,299 um2 (530.28 x 132.57 um) | same outline | `signoff` placement, goals |
 | Utilization after scan | 55% bank, 52% merge, within 1 point | 54.42%, 52.83% | outline and cells kept | `make targets` |
-| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 21.06 ps | merge 41.68 ps | `signoff` clocks, TT |
+| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 21.49 ps | merge 41.68 ps | `signoff` clocks, TT |
 | Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.92% (VDD); top and bank 2.12% (VDD), 1.95% (VSS) | merge 0.62%, top 0.91% | `signoff` ir, `make targets` |
 | ECO share | under 3% of instances | | 2 cells added of 30,045 (0.0067%) | `signoff` goals |
 | DRC, LVS, routing | clean | clean at every level | clean | `signoff` drc, lvs, routing |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power only | 0 nets above M6 in the partitions, 0 above M7 at the top, 0 signal nets on M8 and M9 | same | `signoff` routing |
-| SLVT share | at most 25% of cells at every level | bank 16.50%, merge 3.58%, top 7.31% | not measured on the ECO database (2 cells added) | `make targets` |
+| SLVT share | at most 25% of cells at every level | bank 16.50%, merge 3.58%, top 8.15% | not measured on the ECO database (2 cells added) | `make targets` |
 | Channels between partitions | at most 12 um | widest 10.014 um (u_merge to u_bank2) | same placement | `make targets` |
-| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +1017.5 ps top at SS; hold +6.1, +5.4, +7.5 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
-| Ring clock | 5 ns (200 MHz), asynchronous | setup +2361.4 ps at SS, hold +10.4 ps at FF (top, ring_clk paths) | same | `signoff` slack, top |
-| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +38.3 ps (`exp_rsp_owner[18]` to `scan_out[20]`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
+| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +1022.8 ps top at SS; hold +6.1, +5.4, +6.3 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
+| Ring clock | 5 ns (200 MHz), asynchronous | hold +6.3 ps at FF, the top's worst hold (`ring_cfg_word[29]` to `ring_status_word[2]`, a scan hop); setup on ring_clk alone was not read out of release run 4 (+2361.4 ps in release run 3) | same | `signoff` slack, top |
+| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +179.5 ps (`disp_ready` into `u_merge`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
 
 ## Use
 
