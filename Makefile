@@ -20,7 +20,7 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: ci-function ci-place-bank ci-early check-floorplan-bank age-bench
+ci: ci-function ci-place-bank ci-early check-floorplan-bank age-bench view-limits-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/qfm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function

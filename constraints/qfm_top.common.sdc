@@ -48,14 +48,11 @@ if {$qfm_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
-# The partitions' timing views carry no slew limit, although the first cell
-# behind each of their pins has the kit's 320 ps, so sign-off holds those
-# pins to it by a design limit. The flow leaves it to the routed repair
-# stage, because placement buffers on the partition links would hide them
-# from the band repeaters.
-if {$qfm_mode ne "flow"} {
-    set_max_transition 320 [current_design]
-}
+# No design-wide slew limit: every pin of the top has its own in Liberty,
+# the kit's 320 ps on the top's cells and, on the partitions' pins, the
+# limits that their views carry (pin_limits.tcl). A design limit of the same
+# value would add nothing, and would hide in the reports whether the views
+# hold the partition pins.
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

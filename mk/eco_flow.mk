@@ -80,7 +80,8 @@ $(ECO_MERGE)/6_final.gds: $(ECO_MERGE)/6_final.odb
 # -----------------------------------------------------------------------------
 
 define eco_views
-$(ECO_MERGE)/qfm_merge_$(1).inputs: $(ECO_MERGE)/6_final.odb $(ECO_PNR)/views.tcl $(ECO_SETTINGS) pnr-force
+$(ECO_MERGE)/qfm_merge_$(1).inputs: $(ECO_MERGE)/6_final.odb $(ECO_PNR)/views.tcl $(ECO_PNR)/pin_limits.tcl \
+    $(ECO_SETTINGS) pnr-force
 	$$(pnr_hash)
 
 $(ECO_MERGE)/qfm_merge_$(1).lib: $(ECO_MERGE)/qfm_merge_$(1).inputs

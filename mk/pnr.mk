@@ -62,7 +62,7 @@ $(eval $(call pnr_level,qfm_top,$(PNR_VIEWS)))
 # -----------------------------------------------------------------------------
 
 define pnr_views
-$(BUILD)/$(1)/$(1)_$(2).inputs: $(BUILD)/$(1)/6_final.odb $(PNR_DIR)/views.tcl \
+$(BUILD)/$(1)/$(1)_$(2).inputs: $(BUILD)/$(1)/6_final.odb $(PNR_DIR)/views.tcl $(PNR_DIR)/pin_limits.tcl \
     $(PNR_DIR)/load.tcl $(PNR_DIR)/$(1).tcl $(PNR_SDC_$(1)) constraints/$(1).common.sdc pnr-force
 	$$(pnr_hash)
 

@@ -30,10 +30,38 @@ signoff-top: signoff-bank signoff-merge
 # -----------------------------------------------------------------------------
 
 signoff-own: gds-bank gds-merge gds-top
+	$(MAKE) --no-print-directory check-view-limits
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-shift
 	$(MAKE) --no-print-directory -j 3 chip-scan chip-scan-eco chip-scan-fault
 	$(MAKE) --no-print-directory check-floorplan-merge check-floorplan-top
 	$(MAKE) --no-print-directory targets flat-timing
+
+# Every view that the flow wrote, the ECO partition's too
+.PHONY: check-view-limits
+check-view-limits: views-bank views-merge views-top eco-merge
+	$(call view_limits,$(BUILD)/qfm_bank,qfm_bank,$(BUILD)/qfm_bank/6_final.spef)
+	$(call view_limits,$(BUILD)/qfm_merge,qfm_merge,$(BUILD)/qfm_merge/6_final.spef)
+	$(call view_limits,$(BUILD)/eco/qfm_merge,qfm_merge,$(BUILD)/eco/qfm_merge/6_final.spef)
+	$(call view_limits,$(BUILD)/qfm_top,qfm_top,$(BUILD)/qfm_top/6_final.spef,$(BUILD)/qfm_bank/qfm_bank $(BUILD)/qfm_merge/qfm_merge)
+
+# Self-test on the small view in tests/view_limits: it passes as written,
+# and fails with one limit removed and with one limit changed.
+VIEW_LIMITS_TEST := $(BUILD)/view_limits_test
+.PHONY: view-limits-selftest
+view-limits-selftest:
+	@rm -rf $(VIEW_LIMITS_TEST) && mkdir -p $(VIEW_LIMITS_TEST)
+	$(LIMITS_CHECK) --corner slow --view tests/view_limits/tiny_slow.lib \
+	  --netlist tests/view_limits/tiny.v --spef tests/view_limits/tiny.spef
+	@set -e; for case in missing changed; do mkdir -p $(VIEW_LIMITS_TEST)/$$case; done; \
+	sed '/max_capacitance : 45.0735;/d' tests/view_limits/tiny_slow.lib > $(VIEW_LIMITS_TEST)/missing/tiny_slow.lib; \
+	sed 's/max_capacitance : 45.0735;/max_capacitance : 46.0800;/' tests/view_limits/tiny_slow.lib > $(VIEW_LIMITS_TEST)/changed/tiny_slow.lib; \
+	for case in missing changed; do \
+	  if $(LIMITS_CHECK) --corner slow --view $(VIEW_LIMITS_TEST)/$$case/tiny_slow.lib \
+	      --netlist tests/view_limits/tiny.v --spef tests/view_limits/tiny.spef > $(VIEW_LIMITS_TEST)/$$case.log; then \
+	    echo "view-limits self-test: the $$case limit passed"; exit 1; fi; \
+	  grep '^VIEW LIMIT FAIL' $(VIEW_LIMITS_TEST)/$$case.log || { echo "no FAIL line for $$case"; exit 1; }; \
+	done; \
+	echo "view-limits self-test: PASS"
 
 # -----------------------------------------------------------------------------
 # Everything from a clean checkout
@@ -76,6 +104,16 @@ HANDOFF          := $(BUILD)/handoff
 HANDOFF_MODES    := func shift
 HANDOFF_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
+# Pin limits of a level's views at every corner (check_view_limits.py)
+# 1 folder, 2 level, 3 SPEF, 4 partition views without their corner (top)
+LIMITS_CHECK := python3 scripts/check_view_limits.py
+define view_limits
+@for corner in $(PNR_CORNERS); do \
+  $(LIMITS_CHECK) --corner $$corner --view $(1)/$(2)_$$corner.lib --netlist $(1)/$(2).v --spef $(3) \
+    $(foreach view,$(4),--macro-view $(view)_$$corner.lib) || exit 1; \
+done
+endef
+
 # The mode constraints compute their delays in Tcl from the layout and
 # source the sign-off command's helper, so each mode is read on the final
 # netlist and written out as plain SDC. The budget table is read from those.
@@ -94,6 +132,7 @@ cp $(foreach corner,$(PNR_CORNERS),$(2)/$(1)_$(corner).lib) $(3)/
     || { tail -25 $(2)/logs/handoff_$$mode.log; exit 1; }; \
 done
 tclsh scripts/port_budgets.tcl $(3)/$(1).budgets.txt $(foreach mode,$(HANDOFF_MODES),$(3)/$(1).$(mode).sdc)
+$(call view_limits,$(3),$(1),$(3)/$(1).spef,$(4))
 endef
 
 .PHONY: handoff-bank handoff-merge handoff-top handoff-eco
@@ -104,8 +143,8 @@ handoff-bank: gds-bank views-bank
 handoff-merge: gds-merge views-merge
 	$(call handoff_views,qfm_merge,$(BUILD)/qfm_merge,$(HANDOFF)/qfm_merge)
 
-handoff-top: gds-top views-top
-	$(call handoff_views,qfm_top,$(BUILD)/qfm_top,$(HANDOFF)/qfm_top)
+handoff-top: gds-top views-top handoff-bank handoff-merge
+	$(call handoff_views,qfm_top,$(BUILD)/qfm_top,$(HANDOFF)/qfm_top,$(HANDOFF)/qfm_bank/qfm_bank $(HANDOFF)/qfm_merge/qfm_merge)
 
 # eco-merge builds the ECO database and its views in build/eco/qfm_merge,
 # eco-top-gds the top's GDS with the ECO partition in build/eco/qfm_top. The

@@ -73,9 +73,8 @@ set pdn_partition_halo     [list [lindex $macro_halo 0] 0.27 [lindex $macro_halo
 set routing_layers  {M2 M7}
 set place_density   0.60
 
-# Cut pitches keep every via array of the grid, the stacks from the M2 rails
-# included, at the deck's cut spacing, which is wider than the technology
-# LEF's.
+# Cut pitches keep every via array of the grid at the deck's cut spacing,
+# which is wider than the technology LEF's.
 proc top_grid {} {
   global pdn_strap_m7 pdn_strap_m7_partition pdn_strap_m8 pdn_strap_m9
   global pdn_partition_halo macro_masters
@@ -123,7 +122,12 @@ proc top_grid {} {
   stripe core M8 $pdn_strap_m8
   stripe core M9 $pdn_strap_m9
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+
+  # The stacks from the rails to M7 take one cut on each layer. An array
+  # across the strap left a 0.51 um M3 pad on every rail, which closed 16 M3
+  # tracks over the band cells under each strap and left the router shorts
+  # and spacing misses there.
+  add_pdn_connect -grid core -layers {M2 M7} -max_columns 1
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

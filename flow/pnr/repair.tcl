@@ -200,7 +200,44 @@ estimate_parasitics -placement
 # repairs keep a margin on the Liberty limit and split such nets. The
 # fanout limit is the flow's own, and the constraints set none.
 set_max_fanout 24 [current_design]
+
+# The partitions' views carry the limits of their pins, so repair_design now
+# sees a slew limit on a net between two partitions. Such a net gets its
+# repeaters where its path meets a band (top_cts.tcl) and its repair at
+# global route; buffered here along the straight line, it would no longer
+# be a partition link there. These nets are kept out of this repair only.
+proc partition_links {} {
+  set links {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} {
+      continue
+    }
+    set blocks 1
+    foreach iterm $iterms {
+      if {![[$iterm getInst] isBlock]} {
+        set blocks 0
+        break
+      }
+    }
+    if {$blocks} {
+      lappend links $net
+    }
+  }
+  return $links
+}
+set links [partition_links]
+foreach net $links {
+  $net setDoNotTouch 1
+}
+utl::info FLW 133 "[llength $links] partition links kept out of repair_design"
 repair_design -slew_margin 25 -cap_margin 10
+foreach net $links {
+  $net setDoNotTouch 0
+}
 
 # repair_design strings buffers along the die-long scan_en net of the top,
 # 350 ps past the partitions' pin budget; repair_timing rebuffers it.
