@@ -21,7 +21,9 @@ load_stage 5_2_route.odb
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# The kit's slew limit on the partition pins, which sign-off holds too
+# The kit's 320 ps, which the top's cells and the partition views' pins
+# carry in Liberty; set once more here so that the stage's target and
+# repair_design's margin count from the same figure.
 set_max_transition $eco_slew_limit [current_design]
 
 # -----------------------------------------------------------------------------
