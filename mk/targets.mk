@@ -144,3 +144,24 @@ $(eval $(call selftest_case,flat_timing_missing,^FAIL flat_timing: cannot load t
   $(TARGETS_STA) scripts/flat_timing.tcl))
 
 targets-selftest: $(addprefix targets-selftest-,$(SELFTEST_CASES))
+
+# -----------------------------------------------------------------------------
+# Power breakdown of every level (an analysis; it changes no design file)
+# -----------------------------------------------------------------------------
+
+# Each level's power by part, from what its sign-off run computed its power
+# from (power_breakdown.tcl), and the tables of every level with the whole
+# top composed of its own cells and the partitions' runs (power_table.py).
+POWER_OUT := $(BUILD)/power
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	@for level in qfm_bank qfm_merge qfm_top; do \
+	  echo "power breakdown $$level"; \
+	  RUN=$(TARGETS_RUNS)/$$level OUT=$(POWER_OUT)/$$level.tsv LIMITS=signoff/$$level.limits.toml \
+	    openroad -exit -no_splash -threads 1 scripts/power_breakdown.tcl > $(POWER_OUT)/$$level.log 2>&1 \
+	    || { tail -5 $(POWER_OUT)/$$level.log; exit 1; }; \
+	  grep '^POWER BREAKDOWN written' $(POWER_OUT)/$$level.log || exit 1; \
+	done
+	python3 scripts/power_table.py $(POWER_OUT)/qfm_bank.tsv $(POWER_OUT)/qfm_merge.tsv \
+	  $(POWER_OUT)/qfm_top.tsv > $(POWER_OUT)/breakdown.rst
