@@ -40,8 +40,18 @@ def read(path):
                 rows[fields[0]] = fields[1:]
     except (OSError, ValueError) as error:
         sys.exit(f"POWER TABLE FAIL {path}: {error}")
-    total = float(rows["total"][4])
-    parts = sum(float(rows[key][4]) for key, _ in PARTS + [("partition", "")])
+    for key in [key for key, _ in PARTS] + ["partition", "total"] + [key for key, _ in VTS]:
+        if key not in rows:
+            sys.exit(f"POWER TABLE FAIL {path}: no row {key}")
+    try:
+        for key in [key for key, _ in PARTS] + ["partition"]:
+            internal, switching, leakage, part_total = (float(value) for value in rows[key][1:])
+            if abs(internal + switching + leakage - part_total) > 2e-4:
+                sys.exit(f"POWER TABLE FAIL {path}: {key} parts do not add up to {part_total}")
+        total = float(rows["total"][4])
+        parts = sum(float(rows[key][4]) for key, _ in PARTS + [("partition", "")])
+    except ValueError as error:
+        sys.exit(f"POWER TABLE FAIL {path}: {error}")
     if abs(parts - total) > 1e-3:
         sys.exit(f"POWER TABLE FAIL {path}: parts {parts:.4f} against total {total:.4f}")
     return rows
