@@ -44,6 +44,15 @@ check-view-limits: views-bank views-merge views-top eco-merge
 	$(call view_limits,$(BUILD)/eco/qfm_merge,qfm_merge,$(BUILD)/eco/qfm_merge/6_final.spef)
 	$(call view_limits,$(BUILD)/qfm_top,qfm_top,$(BUILD)/qfm_top/6_final.spef,$(BUILD)/qfm_bank/qfm_bank $(BUILD)/qfm_merge/qfm_merge)
 
+# The top's partition pins against their views' limits, as the flow loads
+# the routed top (report_pin_limits.tcl), at SS
+.PHONY: pin-limits-top
+pin-limits-top: views-top
+	LEVEL=qfm_top BUILD_DIR=$(BUILD)/qfm_top SDC=$(PNR_SDC_qfm_top) CORNER=slow \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/report_pin_limits.tcl \
+	  > $(BUILD)/qfm_top/reports/pin_limits_slow.rpt 2>&1
+	grep '^PIN LIMITS REPORTED' $(BUILD)/qfm_top/reports/pin_limits_slow.rpt
+
 # Self-test on the small view in tests/view_limits: it passes as written,
 # and fails with one limit removed and with one limit changed.
 VIEW_LIMITS_TEST := $(BUILD)/view_limits_test
