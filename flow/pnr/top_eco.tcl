@@ -203,9 +203,53 @@ global_route -congestion_iterations 50
 # Detailed route of the changed nets
 # -----------------------------------------------------------------------------
 
+# On a routed die the router can stop with DRT-1231 at a pin without an
+# access point on a net that was not touched, whose pin the old wires of
+# its neighbours now close. Each such pin's net loses its wire too, gets new
+# guides, and the route runs again, at most four times.
+proc pin_iterm {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set mterm [string range $name [expr {$slash + 1}] end]
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $mterm]
+    }
+  }
+  return NULL
+}
+
 set_thread_count 4
-detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] \
-  -droute_end_iter $route_iterations -verbose 1
+for {set round 1} {1} {incr round} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc [file join $reports 5_3_eco_drc.rpt] \
+    -droute_end_iter $route_iterations -verbose 1} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {[llength $pins] == 0 || $round >= 4} {
+    utl::error FLW 199 "repair route failed in round $round: $message"
+  }
+  foreach {- pin} $pins {
+    set iterm [pin_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 200 "pin $pin of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+    grt::add_net_to_route $net
+    utl::warn FLW 201 "round $round: $pin has no access point; net [$net getName] is routed again"
+  }
+  global_route -congestion_iterations 50
+}
 set drc [drt::detailed_route_num_drvs]
 if {$drc > 0} {
   utl::warn FLW 198 "$drc router markers remain after the repair route"
