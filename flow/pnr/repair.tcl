@@ -202,38 +202,36 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 
 # The partitions' views carry the limits of their pins, so repair_design now
-# sees a slew limit on a net between two partitions. Such a net gets its
-# repeaters where its path meets a band (top_cts.tcl) and its repair at
-# global route; buffered here along the straight line, it would no longer
-# be a partition link there. These nets are kept out of this repair only.
-proc partition_links {} {
-  set links {}
+# sees a slew limit on every net into a partition. Here it judges those nets
+# by the straight line between their pins, which is about half the path
+# through a channel and a band (top_cts.tcl), so a first try buffered 570
+# nets with 910 buffers on that estimate, put 4.4% on the routed wire length
+# and left 59 pins over the routed repair stage's target. The nets that
+# reach a partition pin are kept out of this repair only, except those at a
+# port, such as the root of scan_en, which this repair buffered along the
+# row in release 1.1 and still does: the band repeaters
+# go on the links between partitions, and the repair at global route and
+# the routed repair stage hold every partition pin to its view's limit.
+proc partition_nets {} {
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2} {
-      continue
-    }
-    set blocks 1
-    foreach iterm $iterms {
-      if {![[$iterm getInst] isBlock]} {
-        set blocks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        lappend nets $net
         break
       }
     }
-    if {$blocks} {
-      lappend links $net
-    }
   }
-  return $links
+  return $nets
 }
-set links [partition_links]
+set links [partition_nets]
 foreach net $links {
   $net setDoNotTouch 1
 }
-utl::info FLW 133 "[llength $links] partition links kept out of repair_design"
+utl::info FLW 133 "[llength $links] nets at partition pins kept out of repair_design"
 repair_design -slew_margin 25 -cap_margin 10
 foreach net $links {
   $net setDoNotTouch 0
