@@ -151,3 +151,48 @@ proc top_grid {} {
     add_pdn_connect -grid $master -layers {M7 M8} -cut_pitch 0.078
   }
 }
+
+# -----------------------------------------------------------------------------
+# Nets into partition pins
+# -----------------------------------------------------------------------------
+
+# The partitions' views carry the limits of their pins, so the placer's
+# timing-driven repair and repair_design see a slew limit on every net into
+# a partition. Before the tree they judge those nets by the straight line
+# between their pins, about half the path through a channel and a band
+# (top_cts.tcl). In a first try (work run top-5) they kept 1,188 more
+# placement buffers and 910 repair buffers on that estimate, which put 4.4%
+# on the routed wire length, took the flow's setup at global route from
+# +21.7 to -3.9 ps, and left 59 pins over the routed repair stage's target.
+# global_place.tcl and repair.tcl therefore keep the nets whose loads are
+# all partition pins out of their repairs, as in release 1.1, where no limit
+# lay on them (a net with a cell load among them had that cell's limit in
+# release 1.1 too and is repaired as before): the band repeaters
+# go on the links between partitions, and the repair at global route and the
+# routed repair stage hold every partition pin to its view's limit. Nets at
+# a port, such as the root of scan_en, which repair_design buffers along the
+# row, are repaired as before.
+proc partition_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set partition_loads 0
+    set cell_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] isBlock]} {
+        incr partition_loads
+      } else {
+        incr cell_loads
+      }
+    }
+    if {$partition_loads > 0 && $cell_loads == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}

@@ -201,33 +201,9 @@ estimate_parasitics -placement
 # fanout limit is the flow's own, and the constraints set none.
 set_max_fanout 24 [current_design]
 
-# The partitions' views carry the limits of their pins, so repair_design now
-# sees a slew limit on every net into a partition. Here it judges those nets
-# by the straight line between their pins, which is about half the path
-# through a channel and a band (top_cts.tcl), so a first try buffered 570
-# nets with 910 buffers on that estimate, put 4.4% on the routed wire length
-# and left 59 pins over the routed repair stage's target. The nets that
-# reach a partition pin are kept out of this repair only, except those at a
-# port, such as the root of scan_en, which this repair buffered along the
-# row in release 1.1 and still does: the band repeaters
-# go on the links between partitions, and the repair at global route and
-# the routed repair stage hold every partition pin to its view's limit.
-proc partition_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] isBlock]} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-set links [partition_nets]
+# Nets into partition pins stay out of this repair (partition_nets in the
+# top's settings); the repair at global route holds them.
+set links [expr {[llength [info procs partition_nets]] ? [partition_nets] : {}}]
 foreach net $links {
   $net setDoNotTouch 1
 }
