@@ -165,3 +165,15 @@ power-breakdown:
 	done
 	python3 scripts/power_table.py $(POWER_OUT)/qfm_bank.tsv $(POWER_OUT)/qfm_merge.tsv \
 	  $(POWER_OUT)/qfm_top.tsv > $(POWER_OUT)/breakdown.rst
+
+# Flat insertion and skew of clk at TT and FF, from the same levels' runs
+# (the limits are the SS ones; the figures are what the documents read)
+.PHONY: clock-tree-corners
+clock-tree-corners:
+	@mkdir -p $(TARGETS_OUT)/logs
+	@status=0; \
+	for corner in TT FF; do \
+	  $(call target_check,clock_tree_qfm_top_$$corner,CLOCK_TREE_CORNER=$$corner FLAT_RUNS="$(TARGETS_LEVELS)" \
+	    FLAT_OUT=$(TARGETS_OUT)/clock_tree/qfm_top_$$corner $(TARGETS_STA) scripts/targets/clock_tree.tcl) \
+	done; \
+	exit $$status

@@ -4,8 +4,10 @@
 
 # The level is the first in FLAT_RUNS. The top is measured flat, from its
 # clk pin to every register and memory of the partitions and its own.
+# The limits are at SS; CLOCK_TREE_CORNER (TT or FF) reads the same figures
+# at another corner (make clock-tree-corners).
 set ::env(FLAT_MODE)   func
-set ::env(FLAT_CORNER) SS
+set ::env(FLAT_CORNER) [expr {[info exists ::env(CLOCK_TREE_CORNER)] ? $::env(CLOCK_TREE_CORNER) : "SS"}]
 if {[catch {source [file join [file dirname [info script]] load_levels.tcl]} message]} {
   puts "FAIL clock_tree: cannot load the levels: $message"
   exit 1
