@@ -53,3 +53,5 @@ release 3 f07d5b0,qfm_top,6_final (make signoff clean with the locked limits bes
 top-2 0eea2c8,qfm_top,5_3_eco (work build on release 3 partitions; slew limit in the flow's mode: 15 band links; 53 pins over 288 ps left),0.0,0.0,,0,0,
 top-3 364da6e,qfm_top,6_final (work build on release 3 partitions; 8 threads; top sign-off passes all but levels and record; flow mode -9.9 ps on scan_in[17] to u_bank3),179.3,0.0,6.8,0,0,
 top-4 364da6e+grid,qfm_top,6_final (work build: single-cut rail stacks on top-3 synthesis and release 3 partitions; 4 threads; route clean at pass 7; IR 0.990% VDD 0.964% VSS),179.0,0.0,7.4,0,0,
+top-5 702fd8e,qfm_top,5_3_eco (work build: views with pin limits; placer and placement repair buffered partition nets: +1188 placement and 910 repair buffers; wire +4.4%; groute setup -3.9 ps; 59 pins over 288 ps; repair route DRT-1231 then 97 markers after the retry),-40.7,-40.7,30.0,0,97,
+top-6 e13b89e,qfm_top,6_final (work build on release 3 partitions: views with pin limits; partition nets out of early repairs; single-cut rail stacks; route clean at pass 7; repair stage reroutes nothing; sign-off --only 8 checks pass; IR 0.966% VDD 0.761% VSS),175.5,0.0,7.1,0,0,

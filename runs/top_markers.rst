@@ -200,13 +200,42 @@ on VSS, and move it from the partitions' pins to the clock buffers under
 the north band's straps, near (245.5, 125.6) and (212.9, 125.3) um. With
 the bank's 1.20% and 1.19% the sum would be 2.19% and 2.15%, against 3%.
 
-5. Not done
-===========
+5. Not done in release 1.1
+==========================
 
-The patch is not in the flow. It was measured on one work run only; the
-clean release run of release 1.1 (release run 4) was already running on the
-release grid. The release grid still relies on the repair stage, which
-reroutes any net at a marker, and in release run 4 the route ended without
-one. The patch is the grid of the top's next revision, whose release run
-must then take its IR drop and DRC figures. The own target checks
-(``make targets``) and flat timing were not run on top-4.
+The patch was not in the flow of release 1.1. It was measured on one work
+run only; the clean release run of release 1.1 (release run 4) was already
+running on the release grid, which relied on the repair stage to reroute
+any net at a marker. The own target checks (``make targets``) and flat
+timing were not run on top-4.
+
+6. In the flow (release 1.2)
+============================
+
+The top's grid script (``top_grid`` in ``flow/pnr/qfm_top.tcl``) now joins
+the rails to M7 with ``add_pdn_connect -max_columns 1``, with the reason in
+its comment. Release run 5 (commit e13b89e, a clean clone, 4 threads) built
+it with the partition views' pin limits (the view limits record), and work
+run top-6 built the same top from the same commit on the partitions of
+release run 3, whose views read the same. The router's markers after each
+pass:
+
+================ ========================================== ====== =========
+Run              Markers after each pass                    Time   Peak
+================ ========================================== ====== =========
+release run 4,   6934, 1391, 828, 73, 26, 22, 22, 4, 3, 3,  54.6   13.4 GB
+release grid     3, 1, 1, 0                                 min
+top-4            5499, 1213, 774, 43, 1, 1, 0               35.2   15.9 GB
+                                                            min
+release run 5    5825, 1249, 928, 49, 2, 2, 0               36.3   14.9 GB
+                                                            min
+================ ========================================== ====== =========
+
+After pass 5 two markers were left, neither at a rail stack's M3 pad: an M5
+spacing between VSS and ``net1218`` at (392.06, 123.63) um and a V5 cut
+spacing on ``u_bank0_cand_pair_271_band_2`` at (187.58, 126.50) um. The
+route ended clean at pass 7. The repair stage read ``FLW-0197 0 signal nets
+at router markers`` and ``FLW-0191 0 pins above 288 ps at SS before the
+repair``, so it rerouted nothing and passed the routed database on
+unchanged. The drop of each rail and its sum with the bank are in the
+record of the top power grid, section 6.

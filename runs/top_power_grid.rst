@@ -184,3 +184,58 @@ would give, and the grid is shaped for that model (section 2). The M3
 shorts of the previous partitions' run did not recur on the closure top,
 but the stacks from the M2 rails under the band's M7 straps stay a place
 where the router can leave markers among dense rows.
+
+6. Single-cut rail stacks (release 1.2)
+=======================================
+
+The stacks from the M2 rails to the M7 straps of the bands and channels now
+take one cut on each layer (``add_pdn_connect -grid core -layers {M2 M7}
+-max_columns 1`` in ``top_grid``). The arrays of section 2 (7, 7, 7, 1 and 7
+cuts on V2 to V6) left a 0.51 um M3 pad on every rail under a strap, which
+closed 16 M3 tracks over the dense logic of the north band, and the router
+met markers there in every run on that grid (the router markers record).
+The single-cut stack is the kit's VIA23, VIA34 and VIA45 with a single V5
+and V6 (``scripts/via_cuts.tcl`` on release run 5's top: 3,093 VDD stacks,
+one cut each on V2 to V6; the other arrays as before).
+
+The rail stacks feed only the band and channel rows. The most loaded stack
+at the workload, from the solver's edge currents of the top's ir item of
+release run 5 (``scripts/rail_stacks.py build/signoff/qfm_top``):
+
+====== ====================== ========== =================== =============================
+Rail   Most loaded stack      Current    Stacks of the rail  Next
+====== ====================== ========== =================== =============================
+VDD    (252.414, 125.550) um  60.3 uA    3,093               44.8, 38.3, 37.9, 35.5 uA
+VSS    (251.550, 125.280) um  47.5 uA    3,051               43.8, 39.4, 36.4, 36.1 uA
+====== ====================== ========== =================== =============================
+
+Both lie in the north band under the strap pair at 251 to 253 um, beside
+the clock spine's buffers. With the via resistances that sign-off gives
+(17.2 ohm a cut on V2 and V3, 11.8 on V4 and V5, 8.2 on V6), a single-cut
+stack has 66.2 ohm, against 19.6 ohm for the arrays (7 cuts on V2, V3, V4
+and V6 and one on V5), so each stack adds 46.6 ohm. At 60.3 uA the stack
+takes 3.99 mV (1.18 mV with the arrays), 0.57% of the 0.70 V at TT.
+
+The kit's technology LEF gives no current limit for any via or layer (no
+``DCCURRENTDENSITY``), and its design rule manual gives none either (its
+text was searched for electromigration and current density). No
+electromigration check is run on any level: the 60.3 uA of the most loaded
+stack is not compared with a limit.
+
+The drop of each rail, from the ir item of each sign-off run of release run
+5, and the sums over the levels:
+
+=================== ======= ========== ========== ===========================
+Level               Limit   VDD        VSS        Worst point
+=================== ======= ========== ========== ===========================
+qfm_top             1.5%    0.966%     0.761%     VDD: ``clkbuf_spine_clk_3_1``
+                                                  (249.804, 125.55) um, 6.76
+                                                  mV; VSS: u_bank2, 5.33 mV
+qfm_bank            1.5%    1.201%     1.189%     u_tag01
+Top and bank        3%      2.167%     1.950%
+=================== ======= ========== ========== ===========================
+
+Against release run 4's grid (0.915% and 0.761%), the top's VDD drop rose
+by 0.05 points and moved from the partitions' pins to the clock spine's
+buffer above the most loaded stack; VSS read the same. Work run top-4,
+with the release 1.1 views and flow, had read 0.990% and 0.964%.

@@ -98,3 +98,91 @@ The check and the generator share the definition of a limit, so an error in
 that definition would pass both. They share no code: the check reads the
 netlist and the SPEF text, the generator the database and the timing
 engine's parasitics.
+
+4. The top's flow and sign-off
+==============================
+
+The top's flow reads the partitions' views at every stage, so its repairs
+now see the limits of the partition pins. In a first try (work run top-5,
+commit 702fd8e) the timing-driven placer and the placement repair buffered
+the nets into partition pins on the straight-line estimate: 1,188 more
+placement buffers than in release run 4 and 910 repair buffers (538 slew
+violations against 233), which put 4.4% on the routed wire length (312,740
+against 299,553 um), took the flow's setup at global route from +21.7 to
+-3.9 ps, and left 59 pins over the routed repair stage's target of 288 ps,
+where its route then stopped on a pin without access point (DRT-1231).
+
+The top now keeps the nets without a port whose loads are all partition
+pins out of those two early repairs (``partition_nets`` in
+``flow/pnr/qfm_top.tcl``; 1,497 nets at global placement and 1,509 at the
+repair stage in release run 5), as in release 1.1, where no limit lay on
+them. The band repeaters go on the links between partitions, and
+``repair_design`` after the clock tree holds them by the views' limits: it
+found 324 slew violations and inserted 1,290 buffers in 325 nets, against
+312 and 720 in release run 4. The routed repair stage then found no pin
+over 288 ps and no marker, and left the routed database as it was.
+
+``make pin-limits-top`` loads the routed top as the flow does, with the
+flow's constraints, which set no slew limit, and lists the partition input
+pins with the highest slew at SS, each with its view's limit. On release
+run 4's database with the new views it named ``u_bank0/in_quad[155]``,
+275.01 ps against the view's 320 ps, the same pin and slew that release run
+4's sign-off had held by the design-wide limit. On the release run of this
+job it read:
+
+.. code-block:: text
+
+   Partition input pins with the highest slew at slow (limits from the views):
+     u_merge/cand0_pair[153]      slew  157.74 ps  view limit 320.0000 ps
+     u_merge/cand0_pair[156]      slew  157.55 ps  view limit 320.0000 ps
+     u_merge/cand0_pair[154]      slew  157.31 ps  view limit 320.0000 ps
+     u_merge/cand0_pair[147]      slew  155.83 ps  view limit 320.0000 ps
+     u_merge/cand0_pair[144]      slew  155.44 ps  view limit 320.0000 ps
+   PIN LIMITS REPORTED 2069 partition input pins
+
+The sign-off command's electrical item reports only its worst pin, which is
+now a cell of the top (``wire1348/A``, 249.6 ps at SS). To see that it holds
+the partition pins by the views, its electrical item ran on a copy of the
+routed top in which one pin's limit in the merge partition's slow view was
+lowered from 320 to 150 ps (``signoff run signoff/qfm_top.toml --only
+electrical -D build=COPY``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 92 s
+           fail slew/func/SS: 1 pins over; worst u_merge/cand0_pair[153] 0.1577 ns (at most 0.15)
+           fail slew/shift/SS: 1 pins over; worst u_merge/cand0_pair[153] 0.1577 ns (at most 0.15)
+
+5. The design-wide limit
+========================
+
+Release 1.1 set ``set_max_transition 320`` on the design in the top's func
+and shift constraints, and the flow's mode left it out. It is removed. Every
+pin of the top now has its own limit in Liberty: the kit's 320 ps on every
+cell pin and, on the partition pins, the limits of the views, which are
+also 320 ps since every cell that a partition pin drives has the kit's
+limit. A design limit of the same value would hold nothing more, and it
+would hide in the reports whether the views hold the partition pins. A chip
+that reads the views alone gets the same limits. The routed repair stage
+still sets 320 ps on the design for its own target and margin
+(``flow/pnr/top_eco.tcl``).
+
+6. Hand-off
+===========
+
+``make handoff`` copies each level's views into ``build/handoff`` and runs
+the check on the copies, with the partitions' copies as the top's macros,
+and on the ECO partition's views. The release run's own checks and hand-off
+results are in the release record.
+
+7. Not checked
+==============
+
+- The limits are those of the first cell pins; a chip's own rules, such as
+  a tighter transition at its partition edges, are not written.
+- The check reads the kit's Liberty list of its own, written to match the
+  flow's; a Liberty file that the flow reads and the check does not would
+  show as a missing cell and fail.
+- The views carry no ``max_fanout``; the kit's Liberty sets none either.
+- The wire capacitance is that of the one extraction that the kit's rules
+  give; the fast and typical views subtract the same wire load as the slow.
