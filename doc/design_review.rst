@@ -160,16 +160,37 @@ W5    minor     The top's own chains were stitched from the  Each top chain runs
                 ``scan_out[20]``: the worst func path of     in func (specification 12.4). No timing      scan simulation (``make chip-scan``)
                 the block (+40.5 ps flat, release run 3).    exception.                                   with all 23 outputs held at 0 while
                                                                                                           ``test_mode`` is 0.
-W6    minor     The partitions' timing views carry no slew   The top's func and shift constraints set     Top sign-off of release run 4: 0 pins
-                limit, so neither the top's sign-off nor     the kit's 320 ps on the design, and the      over 320 ps, worst 275.0 ps; work run
-                ``repair_design`` held the partition pins.   routed repair stage sets it too. Set in the  top-3 (runs/top_slew_correlation.rst).
-                ``u_bank0/scan_in[1]`` read 370.8 ps at SS   flow's placement it hid the links from the
-                in both extractions, unchecked.              band repeaters, so the flow's mode has none.
+W6    minor     The partitions' timing views carry no slew   Each view of every level and corner now      Release run 5: ``make check-view-limits``
+                limit, so neither the top's sign-off nor     carries a ``max_transition`` on each input   and the hand-off's check pass on every
+                ``repair_design`` held the partition pins.   and a ``max_capacitance`` on each output     view; seen to fail on a view with one
+                ``u_bank0/scan_in[1]`` read 370.8 ps at SS   (flow/pnr/pin_limits.tcl), checked against   limit removed and one changed
+                in both extractions, unchecked. Release      the netlist by check_view_limits.py. The     (runs/view_limits.rst). Top sign-off
+                1.1 held them by a design-wide limit in the  top's design-wide limit is removed. Top      with one view limit lowered to 150 ps
+                top's constraints, which a chip that reads   sign-off and the flow's repairs read the     fails on that partition pin. Release run
+                the views alone does not have.               limits from the views.                       5: 0 pins over, worst 249.6 ps.
 W7    minor     The top's gates on the partition chains,     Gate-level shift of the whole block from     ``make chip-scan``, ``chip-scan-eco`` and
                 the band repeaters on their links and the    the top's ports, frozen and with the ECO     ``chip-scan-fault`` (runs/chip_scan.rst).
                 partition chains seen from the west end      merge partition, in ``make signoff``.
                 were never simulated together.                                                            Release run 4: both pass, fault fails
                                                                                                           chain 5 alone.
+W8    minor     Each rail via stack under a band M7 strap    One cut on each layer from the rails to M7   Release run 5: route clean at pass 7, 2
+                had 7 cuts on V2 to V4 and V6, whose 0.51    (``add_pdn_connect -max_columns 1``). Each   markers after pass 5, none at a stack;
+                um M3 pad closed 16 M3 tracks over the       stack adds 46.6 ohm; the most loaded one     repair stage reroutes nothing; drop
+                north band's logic. The router met markers   carries 60.3 uA at the workload. The kit     0.966% VDD, 0.761% VSS, 2.167% and
+                there in every run on that grid (22 after    gives no current limit, so no                1.950% with the bank
+                pass 5 in release run 4).                    electromigration check is run.               (runs/top_markers.rst,
+                                                                                                          runs/top_power_grid.rst).
+W9    minor     With the views' limits, the top's placer     Nets without a port whose loads are all      Release run 5: 1,290 buffers in 325
+                and placement repair buffered the nets       partition pins stay out of the two early     nets after the tree, no pin over 288 ps
+                into partition pins on the straight-line     repairs, as in release 1.1; the repair       after routing, partition pins at most
+                estimate (work run top-5): +4.4% wire,       after the tree holds them. A DRT-1231 in     157.7 ps (``make pin-limits-top``). The
+                59 pins over 288 ps after routing, and the   the repair route takes the pin's net off     retry: work run top-5 routed in round 2
+                repair route stopped on a pin without        and routes again (at most four rounds).      but left 97 markers on its new nets.
+                access point (DRT-1231).
+W10   minor     The integration notes gave one power figure  Power of every level by part on its          ``make power-breakdown`` on release run
+                per level, with nothing to plan a power      sign-off run's inputs and activity, with     5's sign-off runs; each level's parts add
+                recovery on.                                 leakage by threshold voltage class.          up to its power item
+                                                                                                          (runs/power_breakdown.rst).
 ===== ========= ============================================ ============================================ ==========================================
 
 5. Surviving mutants

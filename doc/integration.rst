@@ -177,14 +177,14 @@ clock has a separate tree in the top.
 
 The insertion delays are listed below. Each is the mean clock arrival at the
 registers from the level's own clock pin, with extracted parasitics, from
-the release run of release 1.1 (release run 4, commit 3c9d25c).
+the release run of release 1.2 (release run 5, commit e13b89e).
 
 ========== ================================ ========== ========== ========== =======================
 Clock      Registers                        SS         TT         FF         Source
 ========== ================================ ========== ========== ========== =======================
-clk        top's own                        451.2 ps   335.1 ps   270.9 ps   clocks item, top
+clk        top's own                        455.4 ps   338.9 ps   274.4 ps   clocks item, top
                                                                              sign-off
-ring_clk   top's own                        247.4 ps   187.8 ps   154.9 ps   clocks item, top
+ring_clk   top's own                        255.0 ps   193.6 ps   159.8 ps   clocks item, top
                                                                              sign-off
 clk        bank, from the bank's pin        235.3 ps   173.2 ps   139.1 ps   clocks item, bank
                                                                              sign-off
@@ -192,30 +192,30 @@ clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   clo
                                                                              sign-off
 clk        ECO merge, from the merge pin    253.4 ps   184.9 ps   147.7 ps   clocks item, merge
                                                                              ECO sign-off
-clk        every register and memory of     454.2 ps   \-         \-         see below
-           the block, flat (33,167 clock
-           pins)
+clk        every register and memory of     453.7 ps   341.5 ps   279.6 ps   clock tree check of
+           the block, flat (33,167 clock                                     ``make targets`` (SS),
+           pins)                                                             ``make
+                                                                             clock-tree-corners``
 ========== ================================ ========== ========== ========== =======================
 
 The rows of the sign-off runs are the mean arrivals that their clocks items
-give at each corner. The flat SS figure is that of the clock tree check of
-the release run's ``make targets`` (454.2 ps over 33,167 clock pins), with
-a flat skew of 68.8 ps at SS against the specification's 100 ps. The flat
-TT and FF figures were not read on release run 4. Release run 3, whose
-partitions are the same, read 339.4 and 277.5 ps with the project's flat
-loader (``scripts/targets/load_levels.tcl``), and its top's own registers
-then averaged 336.8 and 272.4 ps, about 1.5 ps above release run 4's.
+give at each corner. The flat figures come from the project's flat loader
+(``scripts/targets/load_levels.tcl``) on the release run's sign-off runs:
+at SS the clock tree check of ``make targets`` (skew 62.8 ps), and at TT
+and FF the same check run by ``make clock-tree-corners`` on the release
+build after the run (skew 57.5 and 54.5 ps), each
+over 33,167 clock pins; the specification's skew limit of 100 ps is set at
+SS.
 
-The chip's tree should balance ``clk`` against about 454 ps at SS, the flat
-figure. The top's clock stage of the release run balanced the tree
-to a target of 447.0 ps at SS, and to 451.4 ps after detailed placement,
-where it added no stage (``FLW-0173`` in
-``build/qfm_top/logs/4_1_cts.log``). After that stage the flow's own
-estimate puts the arrival at the partition clock pins between 218.2 ps
-(u_merge) and 239.1 ps (u_bank3) at SS
-(``build/qfm_top/reports/4_1_cts_summary.txt``). The top's Liberty view
-at SS (``build/qfm_top/qfm_top_slow.lib``) gives a minimum and maximum clock
-tree path on ``clk`` of 224.0 and 253.0 ps for the rising edge. These lie
+The chip's tree should balance ``clk`` against the flat figure at SS. The
+top's clock stage of the release run balanced the tree to a target of
+447.0 ps at SS, and to 450.1 ps after detailed placement, where it added no
+stage (``FLW-0173`` in ``build/qfm_top/logs/4_1_cts.log``). After that stage
+the flow's own estimate puts the arrival at the partition clock pins
+between 219.3 ps (u_merge) and 238.9 ps (u_bank3) at SS
+(``build/qfm_top/reports/4_1_cts_summary.txt``). The top's Liberty view at
+SS (``build/qfm_top/qfm_top_slow.lib``) gives a minimum and maximum clock
+tree path on ``clk`` of 207.3 and 248.4 ps for the rising edge. These lie
 near the arrival at the partitions' clock pins and leave out the
 partitions' own trees, so they are not a measure of the registers'
 insertion.
@@ -283,7 +283,14 @@ The release run's top database has 88 M9 straps of each rail, each running
 the height of the core, and 24 M8 straps of each rail. Each rail has 19 M6
 straps in both partitions, and 18 M5 straps in the bank and 20 in the merge
 partition. Every via array of the top's grid has a cut pitch (0.078 um up to
-V7, 0.114 um on V8), as the specification, section 14.4, gives it.
+V7, 0.114 um on V8), as the specification, section 14.4, gives it, except
+the stacks from the M2 rails to the M7 straps of the bands and channels
+(3,093 of VDD and 3,051 of VSS), which since release 1.2 take one cut on
+each layer from V2 to V6. An array there left a 0.51 um M3 pad on every
+rail under a strap, where the router met markers. A single-cut stack adds
+46.6 ohm; the most loaded carries 60.3 uA at the workload (the record of
+the top power grid, section 6). The kit gives no current limit for its
+vias, and no electromigration check is run.
 
 The chip's bumps are the feed points. They are modelled as 16 um pads on
 M9, 50 um apart for each rail, with the VSS lattice offset from the VDD
@@ -319,32 +326,96 @@ Level               Limit   VDD        VSS        Power, workload, TT  Source
 =================== ======= ========== ========== ==================== ========================
 qfm_bank            1.5%    1.201%     1.189%     34.3 mW each         bank sign-off
 qfm_merge           1.5%    0.624%     0.625%     13.6 mW              merge sign-off
-qfm_top             1.5%    0.915%     0.761%     154.3 mW, whole      top sign-off
+qfm_top             1.5%    0.966%     0.761%     154.3 mW, whole      top sign-off
                                                   strip
 qfm_merge_eco       1.5%    0.624%     0.625%     13.6 mW              merge ECO sign-off
-qfm_top_eco         1.5%    0.915%     0.761%     154.3 mW, whole      top ECO sign-off
+qfm_top_eco         1.5%    0.965%     0.761%     154.3 mW, whole      top ECO sign-off
                                                   strip
-Top and bank        3%      2.116%     1.949%                          ir_drop check of
+Top and bank        3%      2.167%     1.950%                          ir_drop check of
                                                                        ``make targets``
-Top and merge       3%      1.539%     1.386%                          sum of the rows above
-ECO top and bank    3%      2.116%     1.949%                          sum of the rows above
-ECO top and merge   3%      1.539%     1.386%                          sum of the rows above
+Top and merge       3%      1.590%     1.386%                          sum of the rows above
+ECO top and bank    3%      2.166%     1.950%                          sum of the rows above
+ECO top and merge   3%      1.589%     1.386%                          sum of the rows above
 =================== ======= ========== ========== ==================== ========================
 
 Every level meets its share and every sum meets the 3%. The top's worst
-points lie at the centres of u_bank3 (VDD, 6.4 mV) and u_bank2 (VSS,
-5.32 mV), and the bank's and merge partition's at their memories
-(u_tag01 in the bank, 8.41 mV on VDD, and the owner memory in the merge
-partition, 4.37 mV on VDD). The top's power item counts each bank with the
-34.29 mW and the merge partition with the 13.62 mW of its own run. The
-memories are taken as their LEF pins at 4 mW for each single-port and 3 mW
-for each two-clock macro, so the drop near them is an estimate.
+points lie at the clock spine's buffer ``clkbuf_spine_clk_3_1`` in the
+north band (VDD, 6.76 mV), above the most loaded rail stack, and at the
+centre of u_bank2 (VSS, 5.33 mV). In release 1.1, with arrays in the rail
+stacks, the top read 0.915% and 0.761%, its VDD point at the centre of
+u_bank3. The bank's and merge partition's worst points lie at their
+memories (u_tag01 in the bank, 8.41 mV on VDD, and the owner memory in the
+merge partition, 4.37 mV on VDD). The top's power item counts each bank
+with the 34.29 mW and the merge partition with the 13.62 mW of its own run.
+The memories are taken as their LEF pins at 4 mW for each single-port and
+3 mW for each two-clock macro, so the drop near them is an estimate.
 
 The top's solver draws the whole current of a partition through one point
 of each supply pin, the point nearest the partition's centre. The top's
 figure therefore overstates the drop that the spread load of a partition
 gives, and its grid is shaped for that model (the run record Top power
 grid and IR drop, section 2).
+
+5.3 Power by part
+-----------------
+
+The power of each level is broken down below on the same final database,
+parasitics and workload activity as the power item of its sign-off run in
+release run 5 (``make power-breakdown``; method and full tables in the run
+record Power breakdown of every level). Figures are in mW at TT. The clock
+network is the clock tree buffers (whose switching includes the clock
+wires and the clock pin capacitance of registers and gates), the clock
+gates, and the registers' internal power at their clock pins. The whole
+top counts its own cells, four banks and the merge partition, as sign-off
+does.
+
+=========================== ========== ========== ========== ============
+Part                        qfm_bank   qfm_merge  top, own   Whole top
+                                                  cells
+=========================== ========== ========== ========== ============
+Clock tree buffers          2.977      2.094      1.550      15.551
+Clock gates                 0.004      0.015      0.000      0.030
+Register clock pins         2.536      2.266      0.747      13.157
+Registers, rest             0.350      0.686      0.156      2.244
+Combinational logic         0.971      1.110      1.106      6.099
+Memories, Liberty           13.453     4.448      \-         58.261
+Memories, stated macro_mw   14.000     3.000      \-         59.000
+Total                       34.291     13.619     3.558      154.342
+=========================== ========== ========== ========== ============
+
+The standard cells' leakage at TT is small beside the memories' (2.19 mW in
+the whole top). By threshold voltage class it is listed below, with the
+cell counts.
+
+=========== ======================= ======================= ======================= =======================
+Class       qfm_bank                qfm_merge               top, own cells          Whole top
+=========== ======================= ======================= ======================= =======================
+R           11,272 cells, 0.0010    13,912 cells, 0.0011    4,791 cells, 0.0012     63,791 cells, 0.0063
+L           8,272 cells, 0.0231     15,057 cells, 0.0444    2,973 cells, 0.0077     51,118 cells, 0.1445
+SL          3,862 cells, 0.0424     1,076 cells, 0.0117     660 cells, 0.0100       17,184 cells, 0.1913
+=========== ======================= ======================= ======================= =======================
+
+The three largest parts that a power recovery could reduce, for the whole
+top:
+
+1. The memories, 117.3 mW (75.9%). Their Liberty power, 58.3 mW (37.7%), is
+   almost all internal power per access at the workload's activity on the
+   chip enables and clocks; gating the chip enable of the tag and payload
+   memories in cycles without a read or write, and a memory with a
+   low-power mode, would reduce it. The stated 59.0 mW (38.2%) is the
+   specification's estimate for memories with no power model, a constant
+   that only real memory views can replace.
+2. The clock network, 28.7 mW (18.6%): tree buffers 15.6 mW, register clock
+   pins 13.2 mW. The 33,311 registers have 78 clock gates, and registers
+   with an enable recirculate through a mux instead. Gating the wide
+   pipeline and candidate registers by their enables would remove both the
+   tree's switching below the gates and the clock pin power of idle
+   registers.
+3. Combinational logic, 6.1 mW (4.0%), mostly switching (3.9 mW). Holding
+   the wide candidate and quad buses still while their valid is low would
+   reduce it. Leakage is not a target at TT; at SS it is about seven times
+   larger, and 56% of the standard cells' leakage lies in the 13% of cells
+   that are SL.
 
 6. Port budgets
 ===============
@@ -438,8 +509,8 @@ pattern through all 23 chains from the top's ports at the lengths above and
 checks that every held ``scan_out`` bit stays 0 while ``test_mode`` is 0 and
 every ``scan_in`` bit toggles. ``make chip-scan-fault`` runs it again with
 one partition link moved to another net and passes only when that chain
-fails. In release run 4 both designs passed with all 23 outputs held (about
-7 minutes of simulation each at 0.55 GB), and the broken link failed chain 5
+fails. In release run 5 both designs passed with all 23 outputs held (about
+6.5 to 7 minutes of simulation each at 0.56 GB), and the broken link failed chain 5
 alone: ``SCAN fault chain 5 u_bank1 chain 1 ... FAIL (260 of 1894 bits
 wrong)``.
 
@@ -525,6 +596,19 @@ with ``set_driving_cell`` ignored, since the timing model would otherwise
 count the clock port's driver into every arc. Clocks are propagated through
 the routed tree with the extracted wiring.
 
+Since release 1.2 every view carries the limits of its pins, as an abstract
+generator writes them (``flow/pnr/pin_limits.tcl``, in the same session as
+the view): each input a ``max_transition``, the smallest limit of the cell
+pins that it drives inside the level (320 ps on every input of every level,
+since all those pins are the kit's), and each output a
+``max_capacitance``, the limit of its driving cell pin less the level's own
+extracted wire and pin load on that net (40.70 to 92.10 fF in the
+partitions at SS). A chip that reads the views alone therefore holds the
+partition pins. ``scripts/check_view_limits.py`` recomputes every limit from
+the written netlist, the SPEF and the kit's Liberty text; ``make handoff``
+runs it on every view that it copies, and fails on a missing or differing
+limit (the run record Pin limits in the timing views).
+
 ASAP7 has one RC rule set for extraction, so each level has one SPEF, and the
 same file serves SS, TT and FF. The sign-off command also uses that one set
 at every corner.
@@ -565,24 +649,13 @@ handoff`` in a fresh clone builds every level from the RTL. ``make signoff``
 runs ``make handoff`` after the sign-off runs and the project's own checks,
 so the release run wrote the views of the databases that it signed off.
 
-In the release run, ``make handoff`` ran as commit f07d5b0 has it, in which
-``handoff-eco`` writes the views of the ECO partition only. It wrote the ten
-files of section 9.1 in each of ``build/handoff/qfm_bank``,
-``build/handoff/qfm_merge``, ``build/handoff/qfm_top`` and
-``build/handoff/eco/qfm_merge``, and the budget tables of these folders
-hold 17, 34, 27 and 34 rows. The ECO database, its DEF and the top's GDS
-with the ECO partition are copied by the present ``handoff-eco``, which that
-run did not have. Their sources were built in the release run:
-``build/eco/qfm_merge/6_final.odb`` and its DEF by ``make eco-merge``, and
-``build/eco/qfm_top/6_final.gds`` by ``make eco-top-gds``, which the top ECO
-sign-off read.
-
-The present hand-off targets then ran once on the release run's build
-folder (``make handoff`` from the release 1.0.1 scripts, in the release
-run's clone). No stage was built again, and in 217 seconds they wrote the
-files of section 9.1 in all four folders and, in ``build/handoff/eco``,
-``qfm_merge/qfm_merge.odb`` (85.4 MB), ``qfm_merge/qfm_merge.def``
-(49.4 MB) and ``qfm_top/qfm_top.gds`` (158.1 MB).
+In release run 5, ``make handoff`` wrote the ten files of section 9.1 in
+each of ``build/handoff/qfm_bank``, ``build/handoff/qfm_merge``,
+``build/handoff/qfm_top`` and ``build/handoff/eco/qfm_merge``, checked the
+pin limits of the three views in each folder (12 views, every one passing),
+and copied the ECO database, its DEF and the top's GDS with the ECO
+partition into ``build/handoff/eco``. The budget tables hold 17, 34, 27 and
+34 rows.
 
 10. Sign-off state and weaknesses
 =================================
@@ -591,7 +664,7 @@ files of section 9.1 in all four folders and, in ``build/handoff/eco``,
 -------------
 
 The frozen design and the ECO are signed off. In the release run of
-release 1.1 (release run 4, commit 3c9d25c) every
+release 1.2 (release run 5, commit e13b89e) every
 configuration gave SIGNOFF PASS with ``--release``, and the project's own
 checks and the hand-off passed. The verdicts are listed below, from the last
 line of each log in ``build/signoff_logs``, with the worst func slacks of
@@ -604,11 +677,11 @@ Configuration     Verdict       Setup, SS  Hold, FF  Checks
                                                      rebuilt, levels, goals, faults
 ``qfm_merge``     SIGNOFF PASS  +13.8 ps   +5.4 ps   28 passed; not applicable: frozen, antenna,
                                                      rebuilt, levels, goals, faults
-``qfm_top``       SIGNOFF PASS  +179.5 ps  +6.3 ps   30 passed; not applicable: frozen, antenna,
+``qfm_top``       SIGNOFF PASS  +175.5 ps  +7.1 ps   30 passed; not applicable: frozen, antenna,
                                                      rebuilt, faults
 ``qfm_merge_eco`` SIGNOFF PASS  +12.9 ps   +5.4 ps   30 passed; not applicable: antenna, rebuilt,
                                                      levels, faults
-``qfm_top_eco``   SIGNOFF PASS  +179.4 ps  +6.3 ps   31 passed; not applicable: antenna, rebuilt,
+``qfm_top_eco``   SIGNOFF PASS  +175.4 ps  +7.1 ps   31 passed; not applicable: antenna, rebuilt,
                                                      faults
 ================= ============= ========== ========= ===========================================
 
@@ -681,6 +754,30 @@ stage read no marker and added two buffers for the partition pins
 ``u_bank0/scan_in[3]`` and ``[0]`` (``FLW-0191`` to ``FLW-0197`` in
 ``build/qfm_top/logs/5_3_eco.log``).
 
+Release 1.2 put the pin limits into every view, removed the top's
+design-wide slew limit, kept the nets whose loads are all partition pins
+out of the top's two early repairs, and gave the top's rail via stacks one
+cut on each layer. The figures that moved are listed below, release run 4
+(release 1.1) against release run 5 (release 1.2).
+
+=============================== ================================ ================================
+Item                            Release run 4                    Release run 5
+=============================== ================================ ================================
+Partition pins held by          the top's design-wide 320 ps     the views' own limits (320 ps on
+                                                                 every input)
+Top slew at SS                  0 pins over 320 ps, worst        0 pins over, worst 249.6 ps on
+                                275.0 ps on                      ``wire1348/A``; partition pins
+                                ``u_bank0/in_quad[155]``         at most 157.7 ps
+                                                                 (``u_merge/cand0_pair[153]``)
+Top router markers              22 after pass 5, 0 at pass 14;   2 after pass 5, none at a
+                                the repair stage buffered 2      stack, 0 at pass 7; the repair
+                                pins                             stage changed nothing
+Top drop VDD / VSS              0.915% / 0.761%                  0.966% / 0.761%
+Top cells placed, area          7,914, 1,327.7 um2               8,424, 1,353.5 um2
+Top wire length                 299,577 um                       299,977 um
+Top func setup, SS              +179.5 ps                        +175.5 ps
+=============================== ================================ ================================
+
 10.3 ECO
 --------
 
@@ -733,17 +830,19 @@ The weaknesses below stay in the design and concern the chip.
 - The drc check of the sign-off command runs its deck on a sample of each
   die's windows. In the release run it ran on 152 of the top's 756 windows,
   36 of the bank's 110 and 36 of the merge partition's 121.
-- The top's detailed route meets markers beside the rail via stacks under
-  the M7 straps of the north band. In release run 4 it held 22 of them after
-  its fifth pass and ended clean; in release run 3 it ended on two, which
-  the repair stage rerouted (section 10.2). Each stack's 0.51 um M3 pad
-  closes 16 M3 tracks over dense band logic. A grid with single-cut stacks
-  routed clean by the seventh pass in a work run, with the top's drop at
-  0.990% (VDD) and 0.964% (VSS), but it is not in release 1.1 (the router
-  markers record).
-- The partitions' timing views carry no slew limit. The top's func and
-  shift constraints set 320 ps on the design, and its routed repair stage
-  sets it too, so release run 4 held every partition pin: two bank scan
-  inputs were buffered from 354.5 and 352.8 ps, and the worst pin read
-  275.0 ps at SS (Design review of the plan, section 4, W6). A chip that
-  reads the partition views on their own must set the same limit.
+- The top's rail via stacks take one cut on each layer since release 1.2,
+  which removed the router markers beside them (section 10.2). Each adds
+  46.6 ohm, and the most loaded carries 60.3 uA at the workload. The kit
+  gives no current limit for its vias or wires, so no electromigration
+  check is run on any level.
+- The views' pin limits are the first cell pins' own limits; a chip that
+  wants tighter transitions at the partition edges must set them. The
+  views carry no fanout limit (the kit sets none).
+- The top's routed repair stage routes again after a pin without access
+  point (DRT-1231). The retry was seen only on work run top-5, whose route
+  then ended on 97 markers on its newly buffered nets; in release run 5 the
+  stage had nothing to repair and did not route.
+- The power breakdown (section 5.3) rests on the memories' typical views
+  and on the specification's stated 4 and 3 mW for each memory, which are
+  38% of the block's power; the activity comes from a run without cell
+  delays, so glitch power is left out.

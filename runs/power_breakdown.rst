@@ -59,9 +59,9 @@ bank's table from release run 4's sign-off:
 2. Tables of release run 5
 ==========================
 
-``make power-breakdown`` on the sign-off runs of release run 5 (commit
-e13b89e) printed the tables below (``build/power/breakdown.rst``, the output
-of ``scripts/power_table.py``, copied here). Each level's total equals the
+``scripts/power_breakdown.tcl`` on each sign-off run of release run 5 (commit
+e13b89e) and ``scripts/power_table.py`` on their tables, as ``make
+power-breakdown`` runs them, printed the tables below (copied here). Each level's total equals the
 power item of its sign-off run: 34.29 mW for the bank, 13.62 mW for the
 merge partition and 154.3 mW for the top. The bank's and merge partition's
 tables equal those that the same analysis gave on release run 4's sign-off

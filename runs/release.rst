@@ -33,6 +33,11 @@ release 4 3c9d25c  282 minutes   release 1.1: the top rebuilt with its own chain
                                  partition-pin slew limit; every configuration
                                  SIGNOFF PASS; own checks and chip-level scan
                                  pass (section 5)
+release 5 e13b89e  270 minutes   release 1.2: pin limits in every view, the top's
+                                 single-cut rail stacks and its early repairs
+                                 without the partition nets; every
+                                 configuration SIGNOFF PASS; own checks,
+                                 view limits and hand-off pass (section 6)
 ========= ======== ============= ==============================================
 
 2. Release 1 and what it changed
@@ -337,3 +342,109 @@ reconvergence pessimism back. The scan path to ``scan_out[20]`` of release
 ends near the west end. The top's hold path is a scan hop on the ring
 clock (QN to SI, 29.6 ps).
 
+
+6. Release 5 (release 1.2)
+==========================
+
+Release 5 built commit e13b89e in a fresh clone with an empty build folder,
+an empty HOME and the locked limits beside the clone, at the flow's default
+of 4 threads. Against release 4 it writes the pin limits into every view
+(``flow/pnr/pin_limits.tcl``) and checks them (``make check-view-limits`` in
+the own checks, and in ``make handoff``), removes the top's design-wide slew
+limit, keeps the nets whose loads are all partition pins out of the top's
+global placement and placement repair, retries the routed repair stage's
+route after a DRT-1231, and gives the top's rail via stacks one cut on each
+layer. Two earlier starts of this release (commits 702fd8e and ba728ef, then
+6e6d4b9) were stopped during the partitions' stages, when work run top-5
+showed the repair route's DRT-1231 and the placement buffers on the
+partition nets (the view limits record, section 4). ``make signoff``
+ended with exit code 0 after 270 minutes, and the verdicts were as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS qfm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qfm_merge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qfm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The bank, the merge partition and the merge ECO read every figure of
+release 4: the same slacks, drops, power, cells and outlines, and the
+bank's slow view written by the release equals that of work run top-6's
+build (``cmp``). The top's routed database equals that of
+work run top-6 byte for byte. The top's figures moved as below; each stayed
+within the record check's bars, and ``signoff run signoff/qfm_top.toml
+--only placement,routing,power,slack,constrained,exceptions,size --record``
+on the release build then renewed its rows of runs/signoff.csv
+and ``signoff run signoff/qfm_top_eco.toml`` with the same checks and
+``-D build=build`` renewed the ECO top's (func setup +175.4 ps, hold
++7.1 ps, 154.3 mW, the rest as the top's).
+
+=============================== ======================= =======================
+Figure (top sign-off)           Release 4               Release 5
+=============================== ======================= =======================
+Func setup, SS                  +179.5 ps               +175.5 ps
+Func hold, FF                   +6.3 ps                 +7.1 ps
+Func hold, SS                   +29.2 ps                +26.4 ps
+Shift setup, SS                 +1022.8 ps              +998.7 ps
+ring_clk setup, SS              not read (+2354.8 ps    +2343.4 ps
+                                read afterwards)
+ring_clk hold, FF               +6.3 ps                 +11.9 ps
+Cells synthesized / placed      3,674 / 7,914           3,674 / 8,424
+Cell area                       1,327.7 um2             1,353.5 um2
+Wire length                     299,577 um              299,978 um
+Clock slew, TT                  21.49 ps                23.85 ps
+Mean clk arrival, SS/TT/FF      451.2/335.1/270.9 ps    455.4/338.9/274.4 ps
+IR drop VDD / VSS               0.915% / 0.761%         0.966% / 0.761%
+Power, workload                 154.3 mW                154.3 mW
+Worst slew, SS                  275.0 ps                249.6 ps (wire1348/A)
+                                (u_bank0/in_quad[155])
+DRC deck windows                152 of 756              152 of 756
+=============================== ======================= =======================
+
+The top's detailed route held 2 markers after its fifth pass, neither at a
+rail stack, and ended clean at pass 7 (36.3 minutes, 14.9 GB at 4 threads).
+The repair stage read ``FLW-0197 0 signal nets at router markers`` and
+``FLW-0191 0 pins above 288 ps at SS before the repair`` and passed the
+routed database on unchanged.
+
+Own checks of the same run, from ``build/signoff_logs/own.log`` and the
+run's log:
+
+.. code-block:: text
+
+   VIEW LIMITS PASS on the slow, typical and fast views of qfm_bank (512 of 512 ports),
+     qfm_merge and the ECO qfm_merge (1618 of 1618) and qfm_top (518 of 518),
+     in make check-view-limits and again on the copies in make handoff
+   SCAN PASS (scan-shift, every chain of the three levels' final databases;
+     its protocol check fails as intended on a 1250 ps clock)
+   SCAN PASS chip frozen: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN frozen netlists 0:10.03 wall, 0.69 GB; build 0:09.22 wall, 1.12 GB; run 6:50.67 wall, 0.56 GB
+   SCAN PASS chip eco: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN fault chain  5 u_bank1 chain 1 length  1342 arrival  1342 inversions  1342 FAIL (260 of 1894 bits wrong)
+   SCAN PASS chip fault: chain 5 fails alone with u_bank1/scan_in[1] on the net of u_bank1/scan_in[0]
+   PASS slvt_share qfm_top: 7.83% SLVT (660 of 8424 cells), at most 25%
+   PASS clock_tree qfm_top skew: 62.8 ps over 33167 clock pins (at most 100 ps)
+   PASS clock_tree qfm_top insertion: 453.7 ps over 33167 clock pins (at most 600 ps)
+   PASS ir_drop VDD: 2.167% (at most 3%), top 0.966%, partition 1.201%
+   PASS ir_drop VSS: 1.950% (at most 3%), top 0.761%, partition 1.189%
+   PASS flat_timing qfm_top func SS setup: worst slack 0.0821 ns
+   PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+   PASS flat_timing qfm_top shift SS setup: worst slack 0.9987 ns
+   ECO: PASS flat_timing qfm_top func SS setup: worst slack 0.0821 ns
+   ECO: PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+
+The bank's and merge partition's SLVT shares (16.50%, 3.58%), utilization
+after scan (54.42%, 52.83%), clock trees and the widest channel (10.014 um)
+read as in release 4. ``make handoff`` wrote the views of each level and of
+the ECO partition (budget tables of 17, 34, 27 and 34 rows), the ECO
+partition's routed database (ODB and DEF) and the top GDS with the ECO
+partition.
+
+After the run, on its build: ``make clock-tree-corners`` read the flat
+``clk`` insertion at 341.5 ps (skew 57.5 ps) at TT and 279.6 ps (skew 54.5
+ps) at FF, against 341.8 and 279.9 ps on release 4's build; and
+``scripts/group_slack.py`` on the top's func SS setup report read the
+ring_clk group at +2343.4 ps (``ring_in_valid`` to ``ring_out_data[0]``),
+against +2354.8 ps in release 4. The scripts of ``make power-breakdown`` ran on the
+three levels' sign-off runs (the power breakdown record).

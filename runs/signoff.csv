@@ -44,33 +44,33 @@ qfm_merge_eco,timed_endpoints,44370
 qfm_merge_eco,wire_length_um,264022
 qfm_top,bench_input_rate_pct,100
 qfm_top,bench_owner_latency_cycles,5
-qfm_top,cell_area_um2,1330.12
+qfm_top,cell_area_um2,1353.55
 qfm_top,core_area_um2,69584.5
 qfm_top,die_area_um2,70299.2
 qfm_top,die_aspect,4
 qfm_top,excepted_endpoints,356
 qfm_top,exceptions,12
-qfm_top,hold_slack_ns,0.006842
+qfm_top,hold_slack_ns,0.007127
 qfm_top,max_delays_ns,1.25
 qfm_top,period_ns,1.25
-qfm_top,power_mw,154.346
-qfm_top,setup_slack_ns,0.179316
-qfm_top,synth_cells,3642
-qfm_top,timed_endpoints,8478
-qfm_top,wire_length_um,298913
+qfm_top,power_mw,154.342
+qfm_top,setup_slack_ns,0.17552
+qfm_top,synth_cells,3674
+qfm_top,timed_endpoints,8475
+qfm_top,wire_length_um,299978
 qfm_top_eco,bench_input_rate_pct,100
 qfm_top_eco,bench_owner_latency_cycles,5
-qfm_top_eco,cell_area_um2,1330.12
+qfm_top_eco,cell_area_um2,1353.55
 qfm_top_eco,core_area_um2,69584.5
 qfm_top_eco,die_area_um2,70299.2
 qfm_top_eco,die_aspect,4
 qfm_top_eco,excepted_endpoints,356
 qfm_top_eco,exceptions,12
-qfm_top_eco,hold_slack_ns,0.006842
+qfm_top_eco,hold_slack_ns,0.007127
 qfm_top_eco,max_delays_ns,1.25
 qfm_top_eco,period_ns,1.25
-qfm_top_eco,power_mw,154.332
-qfm_top_eco,setup_slack_ns,0.179231
-qfm_top_eco,synth_cells,3642
-qfm_top_eco,timed_endpoints,8478
-qfm_top_eco,wire_length_um,298913
+qfm_top_eco,power_mw,154.328
+qfm_top_eco,setup_slack_ns,0.175435
+qfm_top_eco,synth_cells,3674
+qfm_top_eco,timed_endpoints,8475
+qfm_top_eco,wire_length_um,299978

@@ -127,8 +127,8 @@ flow's constraints, which set no slew limit, and lists the partition input
 pins with the highest slew at SS, each with its view's limit. On release
 run 4's database with the new views it named ``u_bank0/in_quad[155]``,
 275.01 ps against the view's 320 ps, the same pin and slew that release run
-4's sign-off had held by the design-wide limit. On the release run of this
-job it read:
+4's sign-off had held by the design-wide limit. On release run 5's build
+(``scripts/report_pin_limits.tcl``, the script of that target) it read:
 
 .. code-block:: text
 

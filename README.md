@@ -12,67 +12,82 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 ## Status
 
-**Release 1.1** is commit 3c9d25c, and it is the signed-off release. In one
-clean `make signoff` of that commit (release run 4, 282 minutes, an empty
-build folder, an empty HOME and the locked limits beside the clone), every
+**Release 1.2** is commit e13b89e, and it is the signed-off release. In one
+clean `make signoff` of that commit (release run 5, 270 minutes, an
+empty build folder, an empty HOME and the locked limits beside the clone),
+every
 level of the frozen design and of the ECO read SIGNOFF PASS in `signoff run
 --release`, and the scan shift, the chip-level scan simulation, the own
-target checks, flat timing of both designs and `make handoff` passed. The
-figures below come from that run unless another run is named. Later commits
-change only documents and run records.
+target checks, the view limit check, flat timing of both designs and `make
+handoff` passed. The figures below come from that run unless another run is
+named. Later commits change documents and run records, and add analysis
+and readout targets (`make power-breakdown`, `clock-tree-corners`,
+`pin-limits-top`, `scripts/rail_stacks.py`, `scripts/group_slack.py`,
+`scripts/via_cuts.tcl`); they change no design or flow stage. The top's and
+the ECO top's moved figures (cell area, wire length, slacks, power, cell
+and endpoint counts) were then recorded into runs/signoff.csv with
+`signoff run ... --only ... --record` on release run 5's build; all of them
+had passed the record check of the release run, within its 2%.
 
-Release 1.1 changes the top from release 1.0.1 (commit 3eb9762). The bank
-and merge partitions, their databases and the merge ECO do not change:
-their layouts read every figure of release run 3.
+Release 1.2 changes the top and the views of every level from release 1.1
+(commit 3c9d25c). The RTL, the bank and merge layouts and the merge ECO do
+not change: their layouts and sign-off figures read those of release run 4.
 
-- The top's own scan chains (20 to 22) run out along one half of their
-  flops and back along the other, so both ends lie at the west end, and
-  end in an AND with `test_mode`, so every scan output is 0 in func without
-  a timing exception (W5, `runs/top_chains.rst`). The worst func setup path
-  of the block is now functional: +82.1 ps in flat timing (inside
-  `u_bank0`'s B2 stage) and +179.5 ps in the top's sign-off (`disp_ready`
-  into `u_merge`), against +40.5 and +38.3 ps on the chain 20 scan path in
-  release 1.0.1.
-- `AGE` resets to limit 2, shift 2, inside the region where the
-  programming rule rules out the stamp alias under sustained input; a
-  resident expires 1,024 to 2,048 cycles after its insert (W4,
-  specification 5.2, `runs/age_reset.rst`). The workload bench reads 100%
-  input rate and 5 cycles of owner lookup, as before.
-- The partitions' views carry no slew limit, so the top's sign-off of
-  1.0.1 did not hold their pins (`u_bank0/scan_in[1]` read 370.8 ps at SS).
-  The top's func and shift constraints and its routed repair stage now set
-  320 ps on the design (W6, `runs/top_slew_correlation.rst`). The repair
-  buffered two bank scan inputs, and sign-off passed with the worst pin at
-  275.0 ps.
-- `make chip-scan`, `chip-scan-eco` and `chip-scan-fault` shift all 23
-  chains at gate level through the top's final netlist with the netlists of
-  the four banks and the merge partition (or the ECO partition), check that
-  every scan output stays 0 while `test_mode` is 0, and must fail on a
-  broken link. In release run 4 both passed and the fault run failed chain
-  5 alone, each in about 7 minutes of simulation at 0.55 GB (W7,
-  `runs/chip_scan.rst`).
-- The floorplan check follows chains through the test mode gates, and runs
-  on the merge partition and the top in `make signoff`.
-- runs/signoff.csv holds the top's moved figures, recorded with
-  `--record` from work run top-3.
+- Every timing view of every level and corner, the hand-off and ECO views
+  included, carries its pin limits: `max_transition` on each input (the
+  smallest limit of the cell pins that it drives) and `max_capacitance` on
+  each output (its driver's limit less the level's own wire and pin load),
+  written by `flow/pnr/pin_limits.tcl` with the views. `make
+  check-view-limits` and `make handoff` check every view against the netlist,
+  SPEF and Liberty text (`scripts/check_view_limits.py`, in CI as `make
+  view-limits-selftest`), and the check fails on a view with one limit
+  removed or changed. The top's design-wide slew limit is removed: the
+  flow's repairs and sign-off hold the partition pins by the views (sign-off
+  fails on that pin when one view limit is lowered). W6, W9,
+  `runs/view_limits.rst`.
+- The top's rail via stacks under the M7 straps take one cut on each layer:
+  the detailed route ended clean at pass 7 with 2 markers after pass 5, none
+  at a stack, and the repair stage rerouted nothing (22 markers after pass 5
+  and clean at pass 14 in release run 4). The top's drop is 0.966% VDD and
+  0.761% VSS, 2.167% and 1.950% with the bank. The most loaded stack carries
+  60.3 uA and adds 46.6 ohm; the kit gives no current limit and no
+  electromigration check is run. W8, `runs/top_markers.rst`,
+  `runs/top_power_grid.rst`.
+- Nets whose loads are all partition pins stay out of the top's two early
+  repairs, which judged them on the straight-line estimate; the repair
+  after the clock tree holds them. A pin without access point (DRT-1231) in
+  the routed repair stage's route now takes its net off and routes again.
+  W9.
+- The power of every level by part (`make power-breakdown`, integration
+  notes 5.3, `runs/power_breakdown.rst`): the memories are 75.9% of the
+  block's 154.3 mW, the clock network 18.6% and combinational logic 4.0%.
+  W10.
+- The flat clock insertion at TT and FF (`make clock-tree-corners`) and the
+  ring_clk setup slack (`scripts/group_slack.py`) are read out of the
+  release run.
 
 | Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
 |---|---|---|---|---|---|---|---|
 | `qfm_bank` | SIGNOFF PASS, 28 checks | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
 | `qfm_merge` | SIGNOFF PASS, 28 checks | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
-| `qfm_top` | SIGNOFF PASS, 30 checks | +179.5 ps | +6.3 ps | +29.2 ps | 0.92% / 0.76% | 154.3 mW | 3,674 / 7,914 |
+| `qfm_top` | SIGNOFF PASS, 30 checks | +175.5 ps | +7.1 ps | +26.4 ps | 0.97% / 0.76% | 154.3 mW | 3,674 / 8,424 |
 | `qfm_merge_eco` | SIGNOFF PASS, 30 checks | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
-| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +179.4 ps | +6.3 ps | +29.2 ps | 0.92% / 0.76% | 154.3 mW | 3,674 / 7,914 |
+| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +175.4 ps | +7.1 ps | +26.4 ps | 0.97% / 0.76% | 154.3 mW | 3,674 / 8,424 |
 
 Own checks of the same run, which `make signoff` ended with exit code 0:
-the scan shift simulation passed through every chain of the final databases
-of all three levels, and its protocol check failed as intended on a 1250 ps
-clock. The chip-level scan simulation passed on the frozen and the ECO
-design with all 23 outputs held. Every own target check passed (utilization
-54.42% and 52.83% after scan, SLVT 16.50%, 3.58% and 8.15%, channels, clock
-trees, IR drop in sum 2.116% VDD and 1.949% VSS). Flat timing passed all 16
+every view of every level and corner, the ECO partition's too, passed the
+view limit check (512, 1,618 and 518 ports). The scan shift simulation
+passed through every chain of the final databases of all three levels, and
+its protocol check failed as intended on a 1250 ps clock. The chip-level
+scan simulation passed on the frozen and the ECO design with all 23 outputs
+held, and failed chain 5 alone on a broken link. Every own target check
+passed (utilization 54.42% and 52.83% after scan, SLVT 16.50%, 3.58% and
+7.83%, channels, clock trees with the flat clk insertion 453.7 ps and skew
+62.8 ps at SS, IR drop in sum 2.167% VDD and 1.950% VSS). Flat timing passed all 16
 items, frozen and ECO (setup +82.1 ps func SS and hold +5.4 ps func FF in
-both). The release record is `runs/release.rst`, section 5.
+both). `make handoff` checked the limits of every copied view (12 views)
+and wrote every folder. The
+release record is `runs/release.rst`, section 6.
 
 Closed in the closure pass:
 
@@ -125,45 +140,45 @@ Open and known weaknesses:
   lost their taper mark and 9 nets that gained a router patch, which the
   frozen check counts among its 148 rerouted nets (`runs/eco_merge.rst`,
   section 10).
-- The partitions' own timing views carry no slew limit. The top's
-  constraints hold the partition pins at 320 ps, but a chip that reads the
-  views outside them must set the same limit.
-- The top's detailed route meets markers beside the rail via stacks under
-  the M7 straps of the north band: in release run 4 it held 22 after its
-  fifth pass and ended clean at pass 14; release run 3 ended on two, which
-  the repair stage rerouted. Each stack's 0.51 um M3 pad closes 16 M3
-  tracks over dense band logic. A grid with single-cut stacks routed clean
-  by pass 7 in work run top-4 and passed the top's sign-off checks that it
-  ran there (drop 0.990% VDD, 0.964% VSS, against 0.915% and 0.761%), but
-  it is not in release 1.1 and has had no clean release run
-  (`runs/top_markers.rst`).
+- No electromigration check runs on any level: the kit gives no current
+  limit for its vias or wires. The top's most loaded single-cut rail stack
+  carries 60.3 uA at the workload (`runs/top_power_grid.rst`, section 6).
+- The views' limits are the first cell pins' own (320 ps on every input);
+  they carry no fanout limit, and a chip that wants tighter partition edges
+  must set them.
+- The routed repair stage's retry after a DRT-1231 was seen only on work
+  run top-5, whose route then ended on 97 markers on its new nets; release
+  run 5's repair stage had nothing to route (W9).
+- The power breakdown rests on the memories' typical views and on the
+  specification's stated 4 and 3 mW for each memory (38% of the block's
+  power), and leaves out glitch power (`runs/power_breakdown.rst`).
 - The chip-level scan simulation has no delays, runs every Vt on RVT
   models and compares no capture: it shows shift alone.
 
 ## Targets and results
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5%
-OCV, from `signoff` in release run 4 (commit 3c9d25c). Figures near the memories rest on
+OCV, from `signoff` in release run 5 (commit e13b89e). Figures near the memories rest on
 their typical-only views and are estimates.
 
 | Target | Limit | Frozen design | ECO | Check |
 |---|---|---|---|---|
-| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +179.5 ps; flat +82.1 ps | merge +12.9 ps, top +179.4 ps; flat +82.1 ps | `signoff` slack, func SS |
-| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +6.3 ps; flat +5.4 ps | merge +5.4 ps, top +6.3 ps; flat +5.4 ps | `signoff` slack, func FF |
+| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +175.5 ps; flat +82.1 ps | merge +12.9 ps, top +175.4 ps; flat +82.1 ps | `signoff` slack, func SS |
+| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +7.1 ps; flat +5.4 ps | merge +5.4 ps, top +7.1 ps; flat +5.4 ps | `signoff` slack, func FF |
 | Input rate | at least 99% | 100% | 100% | bench run `workload` |
 | Owner lookup | at most 6 cycles | 5 cycles | 5 cycles | bench run `workload` |
 | Die area | 69,600 to 71,000 um2 | 70,299 um2 (530.28 x 132.57 um) | same outline | `signoff` placement, goals |
 | Utilization after scan | 55% bank, 52% merge, within 1 point | 54.42%, 52.83% | outline and cells kept | `make targets` |
-| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 21.49 ps | merge 41.68 ps | `signoff` clocks, TT |
-| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.92% (VDD); top and bank 2.12% (VDD), 1.95% (VSS) | merge 0.62%, top 0.91% | `signoff` ir, `make targets` |
+| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 23.85 ps | merge 41.68 ps | `signoff` clocks, TT |
+| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.97% (VDD); top and bank 2.17% (VDD), 1.95% (VSS) | merge 0.62%, top 0.97% | `signoff` ir, `make targets` |
 | ECO share | under 3% of instances | | 2 cells added of 30,045 (0.0067%) | `signoff` goals |
 | DRC, LVS, routing | clean | clean at every level | clean | `signoff` drc, lvs, routing |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power only | 0 nets above M6 in the partitions, 0 above M7 at the top, 0 signal nets on M8 and M9 | same | `signoff` routing |
-| SLVT share | at most 25% of cells at every level | bank 16.50%, merge 3.58%, top 8.15% | not measured on the ECO database (2 cells added) | `make targets` |
+| SLVT share | at most 25% of cells at every level | bank 16.50%, merge 3.58%, top 7.83% | not measured on the ECO database (2 cells added) | `make targets` |
 | Channels between partitions | at most 12 um | widest 10.014 um (u_merge to u_bank2) | same placement | `make targets` |
-| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +1022.8 ps top at SS; hold +6.1, +5.4, +6.3 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
-| Ring clock | 5 ns (200 MHz), asynchronous | hold +6.3 ps at FF, the top's worst hold (`ring_cfg_word[29]` to `ring_status_word[2]`, a scan hop); setup on ring_clk alone was not read out of release run 4 (+2361.4 ps in release run 3) | same | `signoff` slack, top |
-| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +179.5 ps (`disp_ready` into `u_merge`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
+| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +998.7 ps top at SS; hold +6.1, +5.4, +7.1 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
+| Ring clock | 5 ns (200 MHz), asynchronous | setup +2343.4 ps at SS (`ring_in_valid` to `ring_out_data[0]`), hold +11.9 ps at FF (`ring_cfg_word[11]` to `ring_cfg_word[5]`), path group ring_clk of the top's sign-off (`scripts/group_slack.py`) | same | `signoff` slack, top |
+| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +175.5 ps (`disp_ready` into `u_merge`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
 
 ## Use
 
@@ -194,6 +209,10 @@ Other targets are listed below.
 | `make outline` | outline of every level from the synthesised netlists |
 | `make targets`, `targets-selftest` | own checks of the targets, and their failure on bad inputs |
 | `make flat-timing` | flat timing of the whole block in `sta`, from the levels' sign-off runs |
+| `make clock-tree-corners` | flat clock insertion and skew of `clk` at TT and FF, from the levels' sign-off runs |
+| `make check-view-limits`, `view-limits-selftest` | every view's pin limits against the netlist, SPEF and Liberty, and the check's failure on a broken view |
+| `make pin-limits-top` | the routed top's partition pins with the highest slew, each with its view's limit |
+| `make power-breakdown` | each level's power by part and leakage by threshold voltage class, from its sign-off run |
 | `make signoff` | every level and the ECO to GDS, `signoff --release` on each, scan shift, own checks, flat timing |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, constraints and budgets of each level in `build/handoff`, and in `build/handoff/eco` the ECO partition's views, its routed database (ODB, DEF) and the top GDS with it |
 | `make eco-merge`, `eco-signoff` | the ECO of the merge partition on its frozen routed database, and its sign-off |
