@@ -75,6 +75,24 @@ module qfm_bank_evictor (
   logic [3:0] drain_epoch;
   logic [6:0] sets_left;
 
+  // The stamp mask shows a drain two cycles after drain_started, and an
+  // operation takes its old-way flags from the mask as it leaves B1. An
+  // operation in flight when the drain starts, or issued in that cycle, may
+  // have been judged without the drain (or with the drain that a second
+  // pulse restarts), so its move-on is not counted: the sweep then visits
+  // its set again before the drain ends. Operations issued from the next
+  // cycle on reach B1 once the mask shows the drain.
+  logic       op_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      op_stale <= 1'b0;
+    else if (drain_started)
+      op_stale <= (busy & ~decided) | issue;
+    else if (decided)
+      op_stale <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_started <= 1'b0;
@@ -87,7 +105,7 @@ module qfm_bank_evictor (
         draining    <= 1'b1;
         drain_epoch <= epoch;
         sets_left   <= 7'd64;
-      end else if (draining && moved_on) begin
+      end else if (draining && moved_on && !op_stale) begin
         sets_left <= sets_left - 7'd1;
         if (sets_left == 7'd1)
           draining <= 1'b0;
