@@ -163,8 +163,9 @@ The clocks are listed below. They are asynchronous to each other.
 Clock      Pin          func     shift      Note
 ========== ============ ======== ========== ==================================
 clk        north edge   1.25 ns  10 ns      core clock, over u_merge
-ring_clk   west end     5.0 ns   10 ns      ring clock, longer than three clk
-                                            periods
+ring_clk   west end     5.0 ns   10 ns      ring clock, longer than three and
+                                            at most seven clk periods
+                                            (8.75 ns)
 ========== ============ ======== ========== ==================================
 
 Each level builds its own tree from its own clock pin. The top's tree runs a
@@ -535,7 +536,7 @@ valid and ready on ``ring_clk``. Neighbouring nodes must share ``ring_clk``,
 because the links are synchronous with 2.0 ns on each side. A packet is
 three bytes. A node takes a write or read whose hop count is 0, passes
 one with another hop count on with the count less one, and passes
-responses unchanged. A node passes at most one packet in 7 cycles of
+responses unchanged. A node passes at most one packet in 8 cycles of
 ``ring_clk``. The packet format, the registers and the block identifier
 (0x51 at address 0x1F) are given in the specification, section 8, and the
 access rules in the interface document, section 6.

@@ -126,13 +126,13 @@ ring_out_ready  in    1      the downstream node takes the byte at this edge
 A packet is three bytes in order: a header ``{op[1:0], hop[5:0]}``, an
 address and a data byte. The node stores and forwards whole packets. It
 takes all three bytes, acts on the packet in the next cycle and then offers
-three bytes. It holds one packet at a time, so ``ring_in_ready`` is low from
-the edge that takes the third byte until the last outgoing byte has been
-taken. Packets leave in the order they came, at most one in 7 cycles of
-``ring_clk``. The ops and hop handling are given in the specification,
-section 8.1. A packet with op 0 or 1 and a hop other than 0 is passed on
-with its hop less one. Ops 2 and 3 are passed on unchanged whatever their
-hop. A response that the node generates carries hop 0.
+three bytes. It holds one packet at a time, so ``ring_in_ready`` falls at
+the edge that takes the third byte and rises at the edge after the one that
+takes the last outgoing byte. Packets leave in the order they came, at most
+one in 8 cycles of ``ring_clk``. The ops and hop handling are given in the
+specification, section 8.1. A packet with op 0 or 1 and a hop other than 0
+is passed on with its hop less one. Ops 2 and 3 are passed on unchanged
+whatever their hop. A response that the node generates carries hop 0.
 
 2.6 Clocks, resets and test
 ---------------------------
@@ -152,9 +152,12 @@ scan_in        in    23     scan chain inputs (section 7)
 scan_out       out   23     scan chain outputs (section 7)
 ============== ===== ====== =====================================================
 
-The ring clock must be slower than three core clock periods, which the
-5.0 ns and 1.25 ns clocks meet, because the words that cross between the
-domains are held for that long while they are sampled.
+The ``ring_clk`` period must be longer than three ``clk`` periods and at
+most seven (8.75 ns). The 5.0 ns and 1.25 ns clocks meet both bounds. The
+lower bound holds each crossing word stable while it is sampled. The upper
+bound keeps the ring from capturing a status word that the core reloads
+after a core reset, which would give a torn ``STATUS`` read (specification,
+section 8.3).
 
 3. Ordering
 ===========
@@ -319,12 +322,12 @@ port accepts a transfer while the logic behind it is in reset.
 ================ ============ ================== ================================
 Port             Domain       Low from edge      High again
 ================ ============ ================== ================================
-rast_ready       core         3 after fall       when the word is loaded and every
+rast_ready       core         4 after fall       when the word is loaded and every
                                                  credit is home, at the earliest
                                                  after edge 21 after the rise
-exp_req_ready    core         3 after fall       after edge 4 after the rise
-exp_rsp_valid    core         3 after fall       with the next response
-disp_valid       core         4 after fall       with the next quad
+exp_req_ready    core         4 after fall       after edge 4 after the rise
+exp_rsp_valid    core         4 after fall       with the next response
+disp_valid       core         5 after fall       with the next quad
 ring_in_ready    ring         4 after fall       after edge 5 after the rise
 ring_out_valid   ring         4 after fall       with the next packet
 ================ ============ ================== ================================
@@ -365,16 +368,22 @@ inside the node, including bytes of a packet partly taken or partly sent.
 The node starts a new packet with the first byte that it takes after the
 reset, so the neighbouring nodes must also restart at a packet boundary.
 The status registers read 0 until the next status transfer. After the reset
-the ring sends its default word to the core, which applies it. If the fold
-was not 0, the core runs a hash-change drain. Core traffic goes on throughout,
-with ``rast_ready`` falling only for that drain.
+the ring sends its default word to the core. The core loads it within 12
+cycles of ``ring_clk`` counted from edge 4 after ``ring_rst_n`` rises, as for
+a write (section 4.3), and fields other than the fold take effect 4 cycles of
+``clk`` later. If the fold was not 0, the core runs a hash-change drain.
+Core traffic goes on throughout, with ``rast_ready`` falling only for that
+drain.
 
 5.5 Both resets
 ---------------
 
 When both resets are applied, in either order and with any overlap, the
 block ends as after a core reset that follows a ring reset. The core holds
-the default word, and every tag is void.
+the default word, and every tag is void. When the core leaves reset before
+the ring reset has reached the ring's registers, the core can first load the
+word held before the ring reset, and fragments can be taken under it. The
+default word then follows as after a ring reset alone (section 5.4).
 
 6. Configuration and status registers
 =====================================

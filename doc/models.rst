@@ -272,8 +272,9 @@ only forwarding onto the entry read in a later cycle fails.
 ---------------------------
 
 ``CHECK_STAMPS`` adds the check that the age evictor takes only a resident
-that has expired by its own stamp. It fails on the specified forwarding,
-because the stamp is not forwarded, as listed below.
+that has expired by its own stamp. It fails on the model's forwarding, in
+which the stamp is written as the inserting operation leaves B3 and is not
+forwarded, as listed below.
 
 ==== ====== ============== ============== ====================================
 Edge B1     B2             B3             Event
@@ -288,9 +289,10 @@ Edge B1     B2             B3             Event
 ==== ====== ============== ============== ====================================
 
 Ownership and order still hold, because the eviction is an operation in
-lookup order. The cost is a merge chance lost, and during a drain a resident
-inserted after the drain started does leave, although specification section
-5.2 says it stays.
+lookup order, and the cost in the model is a merge chance lost. The design
+writes the valid bits, replacement pointer and age stamps as an operation
+leaves B2 and counts a way written by that operation as fresh (specification
+section 5.1), so in the design E finds way 0 fresh and does not evict A.
 
 4.4 Hash change with stale empty flags
 --------------------------------------
@@ -384,14 +386,16 @@ models, whose epoch is one bit.
 9. The queue check counts one candidate for each hit, full-set miss,
    full-coverage miss and eviction in B3, in the second cycle of a miss and
    in B4, plus the lookup's own, and does not count a pop in the same cycle.
-10. A lookup held in B2 keeps the tag words that it read on entry. The tag
-    macro read is not repeated during the stall, so the RTL must hold the read
-    address or capture the macro output in the first B2 cycle, because B1
-    drives the read port during the stall.
-11. The age stamp is not forwarded, so the age evictor can evict a resident
-    inserted one or two cycles before it (see 4.3). Forwarding the stamp
-    with the valid bit, or skipping a way with an insert in B3 or B4, would
-    keep such a resident.
+10. In the model a lookup held in B2 keeps the tag words that it read on
+    entry and applies the forwarding of every stall cycle to them. The design
+    reads the set from the tag macros again in every stall cycle and
+    forwards onto that read (specification section 5.1). Both keep every
+    operation ahead of the held lookup in view (see 4.2).
+11. In the model the age stamp is written as the operation leaves B3 and is
+    not forwarded, so the model's age evictor can evict a resident inserted
+    one or two cycles before it (see 4.3). The design writes the stamp as the
+    inserting operation leaves B2 and counts a way written by that operation
+    as fresh (specification section 5.1), so it keeps such a resident.
 12. A full-coverage lookup that hits forms a pair. The full-coverage single is
     decided only on a miss.
 13. The merge partition's credit pulses to a bank and the bank's pulses to the

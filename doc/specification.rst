@@ -229,7 +229,8 @@ as fresh.
 A hit frees the way. A miss with full coverage (0xFFFF) is not inserted and
 leaves at once as a single. A miss to a set with a free way writes the lowest
 free way. A miss to a full set evicts the way that the set's 2-bit replacement
-pointer names, and the pointer then advances by one. The full-set miss holds
+pointer names, and the pointer then advances by one. Every pointer is 0 after
+reset, and only a full-set miss moves it. The full-set miss holds
 B3 for two cycles and stalls B1 and B2 for one, even when B2 is empty. Its
 first B3 cycle reads the victim's payload and writes the tag, and its
 candidate moves to B4 at once. The second cycle writes the incoming payload.
@@ -266,9 +267,14 @@ advance follows within one epoch (256 cycles at the shortest setting).
 A drain starts on a pulse of ``ord_drain``. qfm_order advances the epoch with
 the pulse, and the bank records as the drain epoch the value of ``ord_epoch``
 in the cycle after the pulse. The drain evicts every resident whose stamp is
-not the drain epoch, which are the residents present at its start, and ends
-when the sweep has moved on 64 times. A second pulse during a drain restarts
-it. Residents inserted during the drain stay.
+not the drain epoch, which are the residents present at its start. It ends
+after 64 move-ons of the sweep, not counting the move-on of an eviction
+operation that is in B1 or B2, or is issued, in the second cycle after the
+pulse, when the bank records the drain. That operation was judged with the
+previous stamp mask, and the sweep visits its set again before the drain
+ends. A second pulse during a drain restarts it, and the drain then covers
+every resident present at the new pulse. Residents inserted during the drain
+stay while their stamp is the drain epoch.
 
 The 4-bit stamp can alias a resident that is 16 or more epochs old with the
 drain epoch. While the age evictor is off, the epoch timer is stopped and the
@@ -594,10 +600,12 @@ The epoch ``ord_epoch`` is a 4-bit count that advances every 2^(8+s) cycles,
 where s is ``AGE.shift``, while the age limit is not 0, and at the start of
 every drain.
 
-The idle drain starts when no fragment has been accepted on ``rast_`` for
-16 times ``IDLE`` cycles (``IDLE`` of 0 turns it off). It pulses ``ord_drain``
-once, never holds the input, and is not started again until a fragment has
-been accepted.
+The idle drain raises ``ord_drain`` at the edge that follows 16 x ``IDLE`` + 1
+edges of ``clk`` in a row at which no fragment is taken on ``rast_`` (``IDLE``
+of 0 turns it off). At ``IDLE`` 2, a fragment taken 33 edges after the last
+one prevents the drain, and one taken 34 edges after it does not. The idle
+drain pulses once, never holds the input, and is not started again until a
+fragment has been accepted.
 
 A hash-change drain starts when the core loads a configuration word whose fold
 differs from the fold in use. The issue stops, so ``rast_ready`` falls once the
@@ -619,8 +627,7 @@ The epoch timer runs freely and is not restarted by a drain. When the timer
 and a drain start fall in one cycle, the epoch advances once. ``ord_drain`` is
 high in the first cycle in which ``ord_epoch`` shows the advanced value.
 
-The idle drain is armed by the first accepted fragment after reset. Its count
-starts in the cycle after the last accepted fragment.
+The idle drain is armed by the first accepted fragment after reset.
 
 Fields other than the fold take effect within 4 cycles of the load. Which
 fragments in flight are judged by the old or the new tolerances is free.
@@ -685,8 +692,9 @@ the idle drain's pulse and cleared by an accepted fragment or when all
 partitions read empty.
 
 The node stores and forwards whole packets. It takes three bytes, acts in one
-cycle and sends three bytes, so it passes at most one packet in 7 ring clock
-cycles. A response that the node generates (op 2 or 3) carries hop 0.
+cycle and sends three bytes. ``ring_in_ready`` rises at the edge after the one
+that takes the last outgoing byte, so the node passes at most one packet in 8
+ring clock cycles. A response that the node generates (op 2 or 3) carries hop 0.
 ``ring_out_data`` is undefined while ``ring_out_valid`` is low. Only a write to
 0x00 to 0x07 starts a configuration transfer.
 
@@ -704,12 +712,18 @@ the other way by the same handshake, started by the core whenever the last
 transfer has ended. Every control signal crosses through a two-flop
 synchronizer, and the data words are stable while they are sampled.
 
-The held words are stable for long enough only when the ``ring_clk`` period is
-longer than three ``clk`` periods, which the 5.0 ns and 1.25 ns clocks meet.
-The synchronizer flops and the held words have no reset, so a reset never
-changes a word that the other side may be sampling. After a core reset the
-core holds its status request low for 15 cycles, so that a request that the
-reset cut short is never taken by the ring as a new one.
+The ``ring_clk`` period must be longer than three ``clk`` periods and at most
+seven (8.75 ns), which the 5.0 ns and 1.25 ns clocks meet. The lower bound
+keeps the held words stable while they are sampled. The synchronizer flops
+and the held words have no reset, so a reset never changes a word that the
+other side may be sampling. After a core reset the core holds its status
+request low for 15 cycles, so that a request that the reset cut short is
+never taken by the ring as a new one. With the minimum reset of 8 cycles, such
+a request is covered for 23 ``clk`` cycles (28.75 ns), which must hold three
+ring cycles and the 1.25 ns bound of the crossing. That allows a ring period
+of up to 9.17 ns, and the upper bound is set at seven ``clk`` periods. Above
+9.17 ns the ring can capture the held status word while the core reloads it,
+and a read of ``STATUS`` returns a torn word.
 
 9. Resets
 =========
@@ -768,14 +782,19 @@ cycles after the reset ends.
 A reset of the ring domain returns every register to its default and drops
 any packet inside the node. ``ring_in_ready`` and ``ring_out_valid`` are low
 while the ring domain is in reset. After the reset the ring sends its default
-word to the core, which applies it. A change of fold then starts a hash-change
-drain. Core traffic goes on throughout.
+word to the core. The core loads it at most 12 cycles of ``ring_clk`` after the
+fourth edge after ``ring_rst_n`` rises, as for a register write, and fields
+other than the fold take effect 4 cycles of ``clk`` later. A change of fold
+then starts a hash-change drain. Core traffic goes on throughout.
 
 9.5 Both resets
 ---------------
 
 When both resets are applied, in either order and with any overlap, the
-block ends as after a core reset that follows a ring reset.
+block ends as after a core reset that follows a ring reset. When the core
+leaves reset before the ring reset has reached the ring's registers, the core
+can first load the word held before the ring reset. The default word then
+follows as after a ring reset alone (section 9.4).
 
 9.6 Credits at reset
 --------------------
