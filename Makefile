@@ -20,7 +20,8 @@ include $(sort $(wildcard mk/*.mk))
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: ci-function ci-place-bank ci-early check-floorplan-bank age-bench view-limits-selftest
+ci: ci-function ci-place-bank ci-early check-floorplan-bank check-floorplan-selftest age-bench \
+    view-limits-selftest xcheck xcheck-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/qfm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function

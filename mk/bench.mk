@@ -12,8 +12,9 @@ BENCH_TESTS  := workload backpressure hazards merge_rules tags reset_core reset_
 BENCH_PERIOD ?= 1.25
 BENCH_SEED   ?= 1
 XCHECK_RTL   ?= $(BENCH_RTL)
+XCHECK_DIR   ?= $(BENCH_DIR)
 
-.PHONY: bench xcheck
+.PHONY: bench xcheck xcheck-eco
 
 # -----------------------------------------------------------------------------
 # Verilator runs
@@ -49,9 +50,33 @@ bench: $(BENCH_DIR)/obj/qfm_tb
 
 xcheck: $(XCHECK_RTL) $(BENCH_MODELS) tb/qfm_xcheck_tb.sv
 	@test -f $(BENCH_CELLS) || { echo "missing cell models: $(BENCH_CELLS)"; exit 1; }
-	mkdir -p $(BENCH_DIR)
-	iverilog -g2012 -o $(BENCH_DIR)/xcheck.vvp -s qfm_xcheck_tb $(XCHECK_RTL) $(BENCH_MODELS) $(BENCH_CELLS) \
-	  tb/qfm_xcheck_tb.sv > $(BENCH_DIR)/xcheck_build.log 2>&1 || { cat $(BENCH_DIR)/xcheck_build.log; exit 1; }
-	vvp -n $(BENCH_DIR)/xcheck.vvp > $(BENCH_DIR)/xcheck.log 2>&1 || true
-	@tail -5 $(BENCH_DIR)/xcheck.log
-	@test "$$(grep -E '^XCHECK (PASS|FAIL)' $(BENCH_DIR)/xcheck.log | tail -1)" = "XCHECK PASS"
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s qfm_xcheck_tb $(XCHECK_RTL) $(BENCH_MODELS) $(BENCH_CELLS) \
+	  tb/qfm_xcheck_tb.sv > $(XCHECK_DIR)/xcheck_build.log 2>&1 || { cat $(XCHECK_DIR)/xcheck_build.log; exit 1; }
+	vvp -n $(XCHECK_DIR)/xcheck.vvp > $(XCHECK_DIR)/xcheck.log 2>&1 || true
+	@tail -5 $(XCHECK_DIR)/xcheck.log
+	@test "$$(grep -E '^XCHECK (PASS|FAIL)' $(XCHECK_DIR)/xcheck.log | tail -1)" = "XCHECK PASS"
+
+# A copy of the sources whose exp_rsp_valid flop never leaves X must fail
+XCHECK_SELFTEST := $(BUILD)/xcheck_selftest
+.PHONY: xcheck-selftest
+xcheck-selftest:
+	@rm -rf $(XCHECK_SELFTEST) && mkdir -p $(XCHECK_SELFTEST)/rtl
+	@cp $(BENCH_RTL) $(XCHECK_SELFTEST)/rtl/
+	@sed -i -e "s/exp_rsp_valid <= 1'b0;/exp_rsp_valid <= exp_rsp_valid;/" \
+	  -e "s/exp_rsp_valid <= own_rsp_valid;/exp_rsp_valid <= exp_rsp_valid | own_rsp_valid;/" \
+	  $(XCHECK_SELFTEST)/rtl/qfm_export.sv
+	@test $$(grep -c 'exp_rsp_valid <= exp_rsp_valid' $(XCHECK_SELFTEST)/rtl/qfm_export.sv) = 2 \
+	  || { echo "xcheck self-test: the doctoring no longer matches qfm_export.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory xcheck XCHECK_RTL="$(addprefix $(XCHECK_SELFTEST)/,$(BENCH_RTL))" \
+	    XCHECK_DIR=$(XCHECK_SELFTEST) > $(XCHECK_SELFTEST)/make.log 2>&1; then \
+	  echo "xcheck self-test: FAIL (the doctored sources passed)"; exit 1; \
+	fi
+	@grep -E '^XCHECK FAIL' $(XCHECK_SELFTEST)/xcheck.log \
+	  || { echo "xcheck self-test: FAIL (no XCHECK FAIL line)"; exit 1; }
+	@echo "xcheck self-test: PASS"
+
+# The same check on the patched ECO sources (eco.mk)
+xcheck-eco: eco-rtl
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(addprefix $(BUILD)/eco/,$(BENCH_RTL))" \
+	  XCHECK_DIR=$(BUILD)/eco/xcheck

@@ -115,13 +115,34 @@ check-floorplan-bank: export LEVEL     := qfm_bank
 check-floorplan-bank: export BUILD_DIR := $(BUILD)/qfm_bank
 check-floorplan-bank: export CHECK_DB  := 3_2_scan.odb
 
-check-floorplan-merge: $(BUILD)/qfm_merge/3_4_dplace.odb
-	LEVEL=qfm_merge BUILD_DIR=$(BUILD)/qfm_merge CHECK_DB=3_4_dplace.odb \
+check-floorplan-merge: $(BUILD)/qfm_merge/3_2_scan.odb
+	LEVEL=qfm_merge BUILD_DIR=$(BUILD)/qfm_merge CHECK_DB=3_2_scan.odb \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 check-floorplan-top: $(BUILD)/qfm_top/3_4_dplace.odb
 	LEVEL=qfm_top BUILD_DIR=$(BUILD)/qfm_top CHECK_DB=3_4_dplace.odb \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The bank's scan database with its core 4% taller, about two points under
+# the target, must fail the utilization item.
+FLOORPLAN_SELFTEST := $(BUILD)/floorplan_selftest
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: ci-place-bank
+	@mkdir -p $(FLOORPLAN_SELFTEST)
+	SELFTEST_KIND=utilization_band SELFTEST_BASE=$(BUILD)/qfm_bank/3_2_scan.odb \
+	  SELFTEST_OUT=$(FLOORPLAN_SELFTEST)/utilization_band.odb \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/targets/selftest.tcl > $(FLOORPLAN_SELFTEST)/doctor.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_SELFTEST)/doctor.log; exit 1; }
+	@status=0; \
+	LEVEL=qfm_bank BUILD_DIR=$(FLOORPLAN_SELFTEST) CHECK_DB=utilization_band.odb \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_SELFTEST)/check.log 2>&1 || status=$$?; \
+	grep '^FAIL utilization' $(FLOORPLAN_SELFTEST)/check.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL utilization' $(FLOORPLAN_SELFTEST)/check.log; then \
+	  echo "floorplan self-test: PASS (the doctored bank fails utilization)"; \
+	else \
+	  echo "floorplan self-test: FAIL (exit $$status, no utilization failure)"; exit 1; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Outline at the planned utilization, for RTL freeze

@@ -30,6 +30,7 @@ signoff-top: signoff-bank signoff-merge
 # -----------------------------------------------------------------------------
 
 signoff-own: gds-bank gds-merge gds-top
+	$(MAKE) --no-print-directory xcheck xcheck-eco
 	$(MAKE) --no-print-directory check-view-limits
 	$(MAKE) --no-print-directory SCAN_STAGE=6_final scan-shift
 	$(MAKE) --no-print-directory -j 3 chip-scan chip-scan-eco chip-scan-fault

@@ -78,7 +78,7 @@ proc facing_edge {outer inner} {
 # east, south to north), or the instance that the pins must lie within.
 set plans {
   qfm_bank {
-    utilization {50 60}
+    utilization {54 56}
     chains 4
     pins {
       {{in_* ord_* cfg_* stat_* scan_* clk rst} north 0.0 1.0}
@@ -86,7 +86,7 @@ set plans {
     }
   }
   qfm_merge {
-    utilization {47 57}
+    utilization {51 53}
     chains 4
     pins {
       {{cand0_* cand1_*} west 0.0 1.0}

@@ -32,6 +32,14 @@ switch $kind {
       [expr {[$core yMin] + [$core dy] / 2}]]
     puts "core cut to [ord::dbu_to_microns [[$block getCoreArea] dy]] um high"
   }
+  utilization_band {
+    # The core grows by 4% in height, which leaves the cells about two
+    # points under the target and inside the earlier 50 to 60% band
+    set core [$block getCoreArea]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] \
+      [expr {[$core yMax] + [$core dy] / 25}]]
+    puts "core grown to [ord::dbu_to_microns [[$block getCoreArea] dy]] um high"
+  }
   channels {
     # u_bank2 moves 3 um east, which widens the channel that it leaves
     set inst [$block findInst u_bank2]
