@@ -130,9 +130,10 @@ The bank is one operation stage, a resident table with a slot per position and
 a candidate queue. It never misses to a full set, and the age evictor is off
 (``cfg_age_limit`` 0), which is the hardest case for the drains. The merge
 rules, quad tags, owner words, the export port and the ring are not modelled,
-and a fold change is one event in the core. Resets are modelled only from
-power-up, not in mid-traffic. The empty flags of all five partitions are
-sampled as one snapshot.
+and a fold change is one event in the core. There are no age stamps. A drain
+marks every resident present at its pulse, and the evictor takes only marked
+residents. Resets are modelled only from power-up, not in mid-traffic. The
+empty flags of all five partitions are sampled as one snapshot.
 
 3. Bank pipeline model
 ======================
@@ -142,13 +143,19 @@ per clock cycle and the inputs of that cycle (a lookup, an age eviction
 operation, a pop of the candidate queue, an epoch advance) chosen freely. It
 holds B1, B2, B3, the second cycle of a full-set miss, B4 and the candidate
 queue, with the tag macro, payload macro, valid, replacement pointer and age
-stamp tables. Only the forwarding and stalls of specification sections 5.1 and
-5.2 are modelled. B2 forwards the tag word, valid bit and replacement pointer
-from B3, from the second cycle of a full-set miss and from B4. A tag read that
-meets a write on one edge returns the old word. A full-set miss holds B3 for
-two cycles and stalls B1 and B2 for one. B2 stalls unless the queue can take
-every candidate in B3, in the second cycle and in B4 plus its own. A lookup
-held in B2 takes the forwarded values again in every stall cycle.
+stamp tables. The stalls are those of specification sections 5.1 and 5.2. A
+full-set miss holds B3 for two cycles and stalls B1 and B2 for one. B2 stalls
+unless the queue can take every candidate in B3, in the second cycle and in
+B4 plus its own.
+
+The model writes every table as an operation leaves B3 (decision 6 of section
+5). B2 therefore forwards the tag word, valid bit and replacement pointer from
+B3, from the second cycle of a full-set miss and from B4. The forwarding of
+the valid bit and pointer is the model's own. The design writes the valid
+bits, replacement pointer and age stamps as the operation leaves B2 and
+forwards only the tag word (specification section 5.1). A tag read that meets
+a write on one edge returns the old word. A lookup held in B2 takes the
+forwarded values again in every stall cycle.
 
 3.1 Size and result
 -------------------
@@ -254,11 +261,11 @@ Edge B1           B2            B3             B4           Event
 ==== ============ ============= ============== ============ =============================
 
 The model reports ``hit way changed``. C would pair with A, which has already
-left as E's single, so A would leave twice. In the specified design C took E's
-forwarded valid bit in its first B2 cycle and kept it, so C misses and leaves
-as a full-coverage single. Directed run at EVQ_DEPTH 4: a resident expires
-while the candidate queue is one short of full, and a lookup at its position
-enters B2 while the eviction is in B4.
+left as E's single, so A would leave twice. In the design E clears the valid
+bit of way 0 as it leaves B2 at edge 5, and C reads that bit from the flops in
+B1, so C misses and leaves as a full-coverage single. Directed run at
+EVQ_DEPTH 4: a resident expires while the candidate queue is one short of
+full, and a lookup at its position enters B2 while the eviction is in B4.
 
 ``FAULT_KEEP_FIRST`` lets the held lookup keep its first forwarded values for
 the whole stall. The model finds no error with it, because
@@ -359,8 +366,8 @@ and receivers in one cycle, and the model confirms that this is needed.
 
 The specification does not say the points below. Each was decided for the
 models or found while writing them, and should be written into the
-specification. Point 5 follows from the stamp width and is not covered by the
-models, whose epoch is one bit.
+specification. Point 5 follows from the 4-bit stamp, which neither model has
+(sections 2.2 and 3.2).
 
 1. A fragment is hashed with the fold in use when it is issued, so a fragment
    still in the in-stage at a fold change goes by the new fold.
@@ -372,13 +379,21 @@ models, whose epoch is one bit.
    then covers every resident present at the new pulse.
 4. With the age evictor off, fragments inserted after an idle drain pulse
    stay in their bank until later input or the next drain removes them.
-5. A drain does not evict a resident whose stamp equals the new epoch after
-   the 4-bit epoch has wrapped, so with the age evictor off a resident older
-   than 16 epochs survives a drain.
-6. The tag word, valid bit, replacement pointer and age stamp of an operation
-   are written on the clock edge at which it leaves B3. For a full-set miss
-   that is the end of its second cycle. The first cycle reads the victim's
-   payload and the second writes the incoming fragment.
+5. A drain evicts every resident whose stamp is not the drain epoch. With
+   the age evictor off the epoch advances only at drains, so no stamp can
+   alias. With it on, a resident that the sweep missed while it read as
+   expired survives a drain that starts 16 epochs after its insert, because
+   its stamp then equals the drain epoch (design review W2, specification
+   section 5.2).
+6. In the model the tag word, valid bit, replacement pointer and age stamp
+   of an operation are written on the clock edge at which it leaves B3. For
+   a full-set miss that is the end of its second cycle, and the victim's
+   candidate enters B4 only then. The first cycle reads the victim's payload.
+   The design writes the valid bits, replacement pointer and age stamps as
+   the operation leaves B2, and only the tag word and payload in B3
+   (specification section 5.1). Its full-set miss writes the tag word and
+   reads the victim's payload in the first B3 cycle, passes the victim's
+   candidate to B4 at once and writes the incoming payload in the second.
 7. Forwarding applies B4 first, then the second cycle of a full-set miss,
    then B3, so the newest operation wins.
 8. The full-set miss stalls B1 and B2 in its first B3 cycle even when B2 is

@@ -277,15 +277,15 @@ every resident present at the new pulse. Residents inserted during the drain
 stay while their stamp is the drain epoch.
 
 The 4-bit stamp can alias a resident that is 16 or more epochs old with the
-drain epoch. While the age evictor is off, the epoch timer is stopped and the
-epoch advances only at drains, so every resident is at most one drain old and
-never aliases. While it is on, a resident reads as expired for the 16 - L
-epochs from the L-th to the 16th epoch advance after its insert, where L is
-``cfg_age_limit``. The evictor removes it only if the sweep reaches its set
-within that window. A resident that the sweep misses reads as young again,
-and if a drain starts exactly 16 epochs after its insert, its stamp equals
-the drain epoch and it survives the drain. This is weakness W2 of the 4-bit
-stamp. It is not fixed, and the bounds below limit it.
+drain epoch. While the age evictor is off, the epoch advances only at drains,
+so every resident is at most one drain old and never aliases. While it is on,
+a resident reads as expired for the 16 - L epochs from the L-th to the 16th
+epoch advance after its insert, where L is ``cfg_age_limit``. The evictor
+removes it only if the sweep reaches its set within that window. A resident
+that the sweep misses reads as young again, and if a drain starts exactly 16
+epochs after its insert, its stamp equals the drain epoch and it survives the
+drain. This is weakness W2 of the 4-bit stamp. It is not fixed, and the
+bounds below limit it.
 
 An eviction operation takes 3 cycles when no lookup is offered. Under a
 lookup offered in every cycle, 18 lookups are taken between two operations,
