@@ -198,6 +198,14 @@ so an age limit of 1 stands for every limit, and a drain is an epoch advance.
 B0 and its credits, the merge partition and reset are left out. The queue is
 popped whenever the free input says so.
 
+The model checks the arrangement of section 3, in which every table is written
+in B3 and the valid bit and replacement pointer are forwarded. The B2 write of
+the valid bits, replacement pointer and age stamps in the design, and the rule
+that a way written by the operation leaving B2 counts as fresh, are therefore
+not model-checked. Nor are the full-set miss of the design, which passes the
+victim's candidate to B4 in its first B3 cycle, and its queue check over B3
+and B4 only.
+
 4. Counterexamples
 ==================
 
@@ -296,10 +304,9 @@ Edge B1     B2             B3             Event
 ==== ====== ============== ============== ====================================
 
 Ownership and order still hold, because the eviction is an operation in
-lookup order, and the cost in the model is a merge chance lost. The design
-writes the valid bits, replacement pointer and age stamps as an operation
-leaves B2 and counts a way written by that operation as fresh (specification
-section 5.1), so in the design E finds way 0 fresh and does not evict A.
+lookup order, and the cost in the model is a merge chance lost. In the design
+a way written by the operation leaving B2 counts as fresh (specification
+section 5.1), so E finds way 0 fresh and does not evict A.
 
 4.4 Hash change with stale empty flags
 --------------------------------------
@@ -364,17 +371,21 @@ and receivers in one cycle, and the model confirms that this is needed.
 5. Decisions
 ============
 
-The specification does not say the points below. Each was decided for the
-models or found while writing them, and should be written into the
-specification. Point 5 follows from the 4-bit stamp, which neither model has
-(sections 2.2 and 3.2).
+Each point below was decided for the models or found while writing them. The
+specification states points 3, 5, 7, 8, 12 and 13. In points 2, 6, 9, 10 and
+11 the model and the design differ, and the specification states what the
+design does. Points 1 and 4 are not stated in the specification. Point 5
+follows from the 4-bit stamp, which neither model has (sections 2.2 and 3.2).
 
 1. A fragment is hashed with the fold in use when it is issued, so a fragment
    still in the in-stage at a fold change goes by the new fold.
-2. The hash-change drain pulses ``ord_drain`` again whenever every credit is
-   home and a sample of the empty flags taken at least 8 cycles later reads
-   not empty. One pulse cannot drain fragments that were issued before the
-   stop but looked up after the pulse (see 4.5).
+2. The hash-change drain needs more than one pulse of ``ord_drain``, because
+   one pulse cannot drain a fragment that was issued before the stop but
+   looked up after the pulse (see 4.5). The model pulses at the fold change
+   and again whenever every credit is home and a fresh sample of the empty
+   flags reads not empty. The design pulses when every credit has been home
+   for 8 cycles and repeats the pulse every 1024 cycles while the flags read
+   not empty (specification section 7.3).
 3. A pulse of ``ord_drain`` during a drain restarts the sweep, and the drain
    then covers every resident present at the new pulse.
 4. With the age evictor off, fragments inserted after an idle drain pulse
@@ -399,18 +410,20 @@ specification. Point 5 follows from the 4-bit stamp, which neither model has
 8. The full-set miss stalls B1 and B2 in its first B3 cycle even when B2 is
    empty.
 9. The queue check counts one candidate for each hit, full-set miss,
-   full-coverage miss and eviction in B3, in the second cycle of a miss and
-   in B4, plus the lookup's own, and does not count a pop in the same cycle.
+   full-coverage miss and eviction ahead of the lookup, and does not count a
+   pop in the same cycle. The model counts those in B3, in the second cycle
+   of a full-set miss and in B4, and adds the lookup's own only when it forms
+   a candidate. The design counts only B3 and B4 (specification section
+   5.1), because its victim's candidate is already in B4 during the second
+   cycle, and always reserves one slot for the lookup in B2.
 10. In the model a lookup held in B2 keeps the tag words that it read on
     entry and applies the forwarding of every stall cycle to them. The design
     reads the set from the tag macros again in every stall cycle and
     forwards onto that read (specification section 5.1). Both keep every
     operation ahead of the held lookup in view (see 4.2).
-11. In the model the age stamp is written as the operation leaves B3 and is
-    not forwarded, so the model's age evictor can evict a resident inserted
-    one or two cycles before it (see 4.3). The design writes the stamp as the
-    inserting operation leaves B2 and counts a way written by that operation
-    as fresh (specification section 5.1), so it keeps such a resident.
+11. The model does not forward the age stamp, so its age evictor can evict
+    a resident inserted one or two cycles before it. The design keeps such a
+    resident (see 4.3).
 12. A full-coverage lookup that hits forms a pair. The full-coverage single is
     decided only on a miss.
 13. The merge partition's credit pulses to a bank and the bank's pulses to the
