@@ -54,10 +54,10 @@ rules  ``merge``, or ``fail`` and the rules that failed (disabled, disjoint,
 quad   the 208-bit quad and its 64-bit owner word, in hex
 ====== ========================================================================
 
-The quad tag field is left at zero, because the specification does not say
-which free tag is allocated. A testbench compares quads with bits 50:44
-masked. The streams in ``tests/cases`` (``*.qfm``) cover parallel planes,
-sequence distance, full coverage, a shared pixel and the fill of one set.
+The quad tag field is left at zero (decision 14 of section 5), and a testbench
+compares quads with bits 50:44 masked. The streams in ``tests/cases``
+(``*.qfm``) cover parallel planes, sequence distance, full coverage, a shared
+pixel and the fill of one set.
 
 1.2 Self-test
 -------------
@@ -130,7 +130,9 @@ The bank is one operation stage, a resident table with a slot per position and
 a candidate queue. It never misses to a full set, and the age evictor is off
 (``cfg_age_limit`` 0), which is the hardest case for the drains. The merge
 rules, quad tags, owner words, the export port and the ring are not modelled,
-and a fold change is one event in the core. There are no age stamps. A drain
+and a fold change is one event in the core. The first pulse of the
+hash-change drain comes at the fold change, not after every credit has been
+home for 8 cycles (decision 2 of section 5). There are no age stamps. A drain
 marks every resident present at its pulse, and the evictor takes only marked
 residents. Resets are modelled only from power-up, not in mid-traffic. The
 empty flags of all five partitions are sampled as one snapshot.
@@ -146,16 +148,15 @@ queue, with the tag macro, payload macro, valid, replacement pointer and age
 stamp tables. The stalls are those of specification sections 5.1 and 5.2. A
 full-set miss holds B3 for two cycles and stalls B1 and B2 for one. B2 stalls
 unless the queue can take every candidate in B3, in the second cycle and in
-B4 plus its own.
+B4, plus its own when it forms one (decision 9 of section 5).
 
 The model writes every table as an operation leaves B3 (decision 6 of section
 5). B2 therefore forwards the tag word, valid bit and replacement pointer from
 B3, from the second cycle of a full-set miss and from B4. The forwarding of
-the valid bit and pointer is the model's own. The design writes the valid
-bits, replacement pointer and age stamps as the operation leaves B2 and
-forwards only the tag word (specification section 5.1). A tag read that meets
-a write on one edge returns the old word. A lookup held in B2 takes the
-forwarded values again in every stall cycle.
+the valid bit and pointer is the model's own, and the design forwards only the
+tag word (specification section 5.1). A tag read that meets a write on one
+edge returns the old word. A lookup held in B2 takes the forwarded values
+again in every stall cycle.
 
 3.1 Size and result
 -------------------
@@ -199,12 +200,11 @@ B0 and its credits, the merge partition and reset are left out. The queue is
 popped whenever the free input says so.
 
 The model checks the arrangement of section 3, in which every table is written
-in B3 and the valid bit and replacement pointer are forwarded. The B2 write of
-the valid bits, replacement pointer and age stamps in the design, and the rule
-that a way written by the operation leaving B2 counts as fresh, are therefore
-not model-checked. Nor are the full-set miss of the design, which passes the
-victim's candidate to B4 in its first B3 cycle, and its queue check over B3
-and B4 only.
+in B3 and the valid bit and replacement pointer are forwarded. The design's
+writes in B2 (decision 6 of section 5), and the rule that a way written by the
+operation leaving B2 counts as fresh, are therefore not model-checked. Nor are
+the full-set miss of the design, which passes the victim's candidate to B4 in
+its first B3 cycle, and its queue check over B3 and B4 only.
 
 4. Counterexamples
 ==================
@@ -335,10 +335,9 @@ The model reports ``fragments at one position left out of order``.
 4.5 Hash change with a single drain pulse
 -----------------------------------------
 
-``FAULT_SINGLE_PULSE`` gives the hash-change drain of specification section
-7.3 as written,
-with one pulse of ord_drain. The model finds a state from which the input can
-never be taken again, as listed below.
+``FAULT_SINGLE_PULSE`` gives a hash-change drain with one pulse of
+``ord_drain``, which specification section 7.3 repeats. The model finds a
+state from which the input can never be taken again, as listed below.
 
 ==== ==================================================================
 Step Event
@@ -352,10 +351,13 @@ Step Event
      drain does not cover fragment 1 and the age evictor is off.
 ==== ==================================================================
 
-The same happens to every fragment still in B0, B1 or B2 at the pulse, up to
-8 per bank. With the age evictor on, the drain ends only when they expire. The
-checked model repeats the pulse whenever the credits are home and a fresh
-sample of the flags reads not empty (decision 2 of section 5).
+The same happens to every fragment inserted after the pulse. In the model it
+can be any fragment still on the link, in B0 or in the operation stage at the
+fold change. In the design, whose first pulse waits until every credit has
+been home for 8 cycles, it can only be a lookup that a full candidate queue
+holds in B1 or B2. With the age evictor on, the drain ends only when they
+expire. The checked model repeats the pulse whenever the credits are home and
+a fresh sample of the flags reads not empty (decision 2 of section 5).
 
 4.6 Reset release with a skew
 -----------------------------
@@ -372,10 +374,16 @@ and receivers in one cycle, and the model confirms that this is needed.
 ============
 
 Each point below was decided for the models or found while writing them. The
-specification states points 3, 5, 7, 8, 12 and 13. In points 2, 6, 9, 10 and
-11 the model and the design differ, and the specification states what the
-design does. Points 1 and 4 are not stated in the specification. Point 5
-follows from the 4-bit stamp, which neither model has (sections 2.2 and 3.2).
+specification states points 3, 5, 7, 8, 12 and 13. In points 2, 6, 9, 10, 11
+and 14 the model and the design differ, and the specification states what the
+design does. The specification implies points 1 and 4 without stating them.
+Point 1 follows from specification section 7.3, in which the issue stops until
+the new fold is applied. Point 4 follows from specification section 5.2, in
+which a resident stamped with the drain epoch stays and the epoch advances
+only at drains while the age evictor is off, and from its section 7.3, in
+which the idle drain pulses once and not again until a fragment is accepted.
+Point 5 follows from the 4-bit stamp, which neither model has (sections 2.2
+and 3.2).
 
 1. A fragment is hashed with the fold in use when it is issued, so a fragment
    still in the in-stage at a fold change goes by the new fold.
@@ -415,7 +423,7 @@ follows from the 4-bit stamp, which neither model has (sections 2.2 and 3.2).
    of a full-set miss and in B4, and adds the lookup's own only when it forms
    a candidate. The design counts only B3 and B4 (specification section
    5.1), because its victim's candidate is already in B4 during the second
-   cycle, and always reserves one slot for the lookup in B2.
+   cycle, and always reserves one slot for the operation in B2.
 10. In the model a lookup held in B2 keeps the tag words that it read on
     entry and applies the forwarding of every stall cycle to them. The design
     reads the set from the tag macros again in every stall cycle and
@@ -431,8 +439,10 @@ follows from the 4-bit stamp, which neither model has (sections 2.2 and 3.2).
     release of senders and receivers in one cycle (specification section 9.6)
     is required,
     not just preferred.
-14. The model's quad tag field is zero, because the choice of free tag is not
-    specified.
+14. The model's quad tag field is zero, because the model has neither timing
+    nor an export port. The design allocates the lowest free tag
+    (specification section 6.2), and which tags are free depends on when the
+    export port reads them.
 
 6. Running
 ==========

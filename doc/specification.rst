@@ -241,8 +241,10 @@ to B1. For a hit, ``cand_valid`` rises 6 cycles after the edge that samples
 ``in_valid``. The bank registers ``rst`` once more at its pin, so its logic
 enters and leaves reset one cycle after ``rst``.
 
-B2 stalls unless the candidate queue can take every candidate already in B3
-and B4 plus its own. A pop in the same cycle is not counted.
+An operation in B2 stalls unless the free entries of the candidate queue
+number at least one more than the candidates in B3 and B4. The one entry is
+reserved for the operation in B2 whether or not its decision forms a
+candidate. A pop in the same cycle is not counted.
 
 5.2 Age evictor and drain
 -------------------------
@@ -582,7 +584,7 @@ Unit           Function
 ============== ================================================================
 qfm_in_stage   Two-entry skid buffer on the rasterizer link. rast_ready comes
                from a flop.
-qfm_hash       Key, bank and set of section 3 for the configured fold.
+qfm_hash       Key, bank and set of section 3 for the fold in use.
 qfm_issue      One fragment a cycle on the broadcast bus, with a valid per
                bank. A credit counter of 8 per bank, stall without a credit.
 qfm_order      Epoch, idle drain, hash-change drain, empty flags, status.
