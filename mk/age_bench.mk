@@ -10,6 +10,7 @@ AGE_FILES  := tb/qfm_tb_pkg.sv tb/qfm_age_tb.sv
 
 # Case, epoch length, age limit and expected verdict of each run. The reset
 # value of AGE (shift 2, limit 2) is an epoch of 1024 cycles with limit 2.
+# drain_restart runs with the age evictor off and ignores both fields.
 AGE_RUNS   := interval_idle:256:15:pass \
               interval_input:256:15:pass \
               interval_miss:256:15:pass \
@@ -20,6 +21,8 @@ AGE_RUNS   := interval_idle:256:15:pass \
               region:1024:4:pass \
               region_miss:1024:4:pass \
               region_miss:1024:2:pass \
+              drain_restart:256:15:pass \
+              drain_sweep:256:15:pass \
               region_miss:1024:5:fail \
               region:256:15:fail
 

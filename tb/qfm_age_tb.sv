@@ -38,6 +38,14 @@ module qfm_age_tb;
   localparam int     SWEEP_SLACK     = 4;
   localparam int     MEASURE_CYCLES  = 2400;
 
+  // Drain trials. The restart pulse follows the single that clears a set of
+  // its old residents by 0 to RESTART_TRIALS - 1 cycles. That span holds
+  // more than three operations, among them the move-on of the next set.
+  localparam int     DRAIN_BOUND     = SWEEP_OPS * IDLE_INTERVAL + SWEEP_SLACK;
+  localparam int     RESTART_TRIALS  = 10;
+  localparam int     RESTART_SINGLES = 10;
+  localparam int     SWEEP_TRIALS    = 24;
+
   // Alias setup: residents in one epoch at E = 256, L = 15
   localparam int     ALIAS_RESIDENTS = 8;
   localparam int     ALIAS_LIMIT     = 15;
@@ -128,6 +136,7 @@ module qfm_age_tb;
   longint advance_cycle [$];
 
   bit     drain_armed = 0;
+  bit     drain_requested = 0;
   int     drain_advance = 0;
   int     drain_limit = 0;
   int     drain_shift = 0;
@@ -140,6 +149,7 @@ module qfm_age_tb;
   int     advances_history [HISTORY];
   int     limit_history    [HISTORY];
   bit     drain_history    [HISTORY];
+  int     drain_epoch_history [HISTORY];
 
   // ===========================================================================
   // Residency model
@@ -166,6 +176,8 @@ module qfm_age_tb;
   int        replace_pointer [SETS];
   frag_t     lookup_expect [$];
   int        evictor_departures = 0;
+  int        departure_set = -1;
+  longint    departure_cycle = -1;
   int        fill_count = 0;
   int        survivors = 0;
   bit        wrap_check = 0;
@@ -182,7 +194,7 @@ module qfm_age_tb;
       age = (advances_history[slot] - stamp) & 15;
       if (limit_history[slot] != 0 && age >= limit_history[slot])
         return 1;
-      if (drain_history[slot] && ((stamp ^ drain_advance) & 15) != 0)
+      if (drain_history[slot] && ((stamp ^ drain_epoch_history[slot]) & 15) != 0)
         return 1;
     end
     return 0;
@@ -302,6 +314,8 @@ module qfm_age_tb;
     if (way_owner[residents[id].set][residents[id].way] == id)
       way_owner[residents[id].set][residents[id].way] = -1;
     evictor_departures++;
+    departure_set = residents[id].set;
+    departure_cycle = cycle;
     residents[id].evicted = 1;
     depart(id);
   endfunction
@@ -461,13 +475,20 @@ module qfm_age_tb;
     tick = age_limit_now != 0 && (timer & mask) == mask;
     drain = drain_armed && tick && advances + 1 == drain_advance;
     if (drain) begin
-      drain_armed = 0;
-      drain_cycle = cycle;
-      drain_running = 1;
-      drain_seen = 0;
       age_limit_now = drain_limit;
       shift_now = drain_shift;
       input_mode = drain_input;
+    end
+
+    // A requested pulse keeps the settings and may restart a running drain
+    drain |= drain_requested;
+    if (drain) begin
+      drain_armed = 0;
+      drain_requested = 0;
+      drain_advance = advances + 1;
+      drain_cycle = cycle;
+      drain_running = 1;
+      drain_seen = 0;
       foreach (residents[id])
         residents[id].at_drain = residents[id].present;
     end
@@ -484,6 +505,7 @@ module qfm_age_tb;
     slot = int'(cycle % HISTORY);
     advances_history[slot] = advances;
     limit_history[slot] = age_limit_now;
+    drain_epoch_history[slot] = drain_advance;
 
     // Input
     send_lookup();
@@ -726,6 +748,85 @@ module qfm_age_tb;
       fail($sformatf("a survivor left %0d cycles after the drain, bound %0d", worst, bound));
   endtask
 
+  // Two residents in every set, a drain, a third resident in every set once
+  // the sweep is under way, then a second pulse with no input. The age
+  // evictor is off, so the fields of the run are not used.
+  task automatic case_drain_restart();
+    longint taken;
+    longint worst;
+    int     left_in;
+    int     stranded;
+    age_limit_now = 0;
+    worst = 0;
+    left_in = 0;
+    stranded = 0;
+    for (int trial = 0; trial < RESTART_TRIALS; trial++) begin
+      if (present_count() != left_in)
+        fail($sformatf("testbench: %0d residents at the start of trial %0d", present_count(), trial));
+
+      // Old residents and the first drain
+      for (int round = 0; round < 2; round++)
+        for (int s = 0; s < SETS; s++)
+          queue_lookup(0, s);
+      wait_sent();
+      pulse_drain();
+
+      // Residents stamped with the drain epoch
+      wait_departures(RESTART_SINGLES);
+      for (int s = 0; s < SETS; s++)
+        queue_lookup(0, s);
+      wait_sent();
+
+      // Restart near the move-on of the set after the one just cleared
+      wait_set_cleared();
+      wait_cycles(trial);
+      if (drain_end > drain_cycle)
+        fail($sformatf("testbench: the first drain of trial %0d ended before the restart", trial));
+      pulse_drain();
+      drain_finish("drain_restart", trial, taken, left_in);
+      if (taken > worst)
+        worst = taken;
+      stranded += left_in;
+    end
+    $display("FIGURE drain_restart_left_in %0d", stranded);
+    $display("FIGURE drain_restart_cycles %0d", worst);
+    $display("FIGURE drain_restart_bound %0d", DRAIN_BOUND);
+  endtask
+
+  // One resident in every set while the age evictor sweeps with nothing
+  // expired, then a first drain. The pulse moves by one cycle a trial, so
+  // that it meets every stage of the operation in flight.
+  task automatic case_drain_sweep();
+    longint taken;
+    longint worst;
+    int     left_in;
+    int     stranded;
+    age_limit_now = limit;
+    shift_now = epoch_shift;
+    worst = 0;
+    left_in = 0;
+    stranded = 0;
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      if (present_count() != left_in)
+        fail($sformatf("testbench: %0d residents at the start of trial %0d", present_count(), trial));
+      for (int s = 0; s < SETS; s++)
+        queue_lookup(0, s);
+      wait_sent();
+      wait_cycles(trial);
+      pulse_drain();
+      drain_finish("drain_sweep", trial, taken, left_in);
+      if (taken > worst)
+        worst = taken;
+      stranded += left_in;
+    end
+    if (evictor_departures + left_in != SWEEP_TRIALS * SETS)
+      fail($sformatf("testbench: %0d evictions of %0d residents, %0d left in", evictor_departures,
+                     SWEEP_TRIALS * SETS, left_in));
+    $display("FIGURE drain_sweep_left_in %0d", stranded);
+    $display("FIGURE drain_sweep_cycles %0d", worst);
+    $display("FIGURE drain_sweep_bound %0d", DRAIN_BOUND);
+  endtask
+
   // Full-set misses into set 0 alone keep the evictor at its slowest rate
   // while the other 63 sets stay full of residents of one epoch.
   task automatic case_region(bit misses);
@@ -768,6 +869,72 @@ module qfm_age_tb;
   endtask
 
   // ===========================================================================
+  // Drain trials
+  // ===========================================================================
+
+  task automatic pulse_drain();
+    drain_requested = 1;
+    while (drain_requested)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_departures(int count);
+    int target;
+    target = evictor_departures + count;
+    while (evictor_departures < target)
+      @(posedge clk);
+  endtask
+
+  // The next single that leaves its set with no resident of the last pulse
+  task automatic wait_set_cleared();
+    longint seen;
+    bit     cleared;
+    seen = departure_cycle;
+    cleared = 0;
+    while (!cleared) begin
+      @(posedge clk);
+      if (departure_cycle != seen) begin
+        seen = departure_cycle;
+        cleared = 1;
+        foreach (resident_at[pos])
+          if (residents[resident_at[pos]].set == departure_set && residents[resident_at[pos]].at_drain)
+            cleared = 0;
+      end
+    end
+  endtask
+
+  // The drain started by the last pulse must end with every resident present
+  // at that pulse gone. Gives the cycles from the pulse to the last single
+  // and the residents left in, which the next trial's drain removes.
+  task automatic drain_finish(string name, int trial, output longint taken, output int left_in);
+    longint pulse;
+    pulse = drain_cycle;
+    while (drain_end < pulse && cycle - pulse <= DRAIN_BOUND + DECISION_LAG)
+      @(posedge clk);
+    wait_cycles(DECISION_LAG);
+    if (drain_end < pulse)
+      fail($sformatf("%s trial %0d: drain still running %0d cycles after the pulse", name, trial, cycle - pulse));
+    taken = 0;
+    left_in = 0;
+    foreach (residents[id]) begin
+      if (!residents[id].at_drain)
+        continue;
+      if (residents[id].present) begin
+        fail($sformatf("%s trial %0d: %s still resident after the drain ended", name, trial, resident_text(id)));
+        left_in++;
+      end else if (residents[id].left - pulse > taken) begin
+        taken = residents[id].left - pulse;
+      end
+      residents[id].at_drain = 0;
+    end
+    $display("%s trial %0d: pulse at cycle %0d, drain ended at %0d, last single %0d cycles after the pulse, %0d left in",
+             name, trial, pulse, drain_end, taken, left_in);
+    if (taken > DRAIN_BOUND)
+      fail($sformatf("%s trial %0d: a resident left %0d cycles after the pulse, bound %0d", name, trial, taken,
+                     DRAIN_BOUND));
+  endtask
+
+  // ===========================================================================
   // Main sequence
   // ===========================================================================
 
@@ -805,6 +972,8 @@ module qfm_age_tb;
       "bound_input":    case_bound(1);
       "region":         case_region(0);
       "region_miss":    case_region(1);
+      "drain_restart":  case_drain_restart();
+      "drain_sweep":    case_drain_sweep();
       default:          fail($sformatf("testbench: unknown case '%s'", case_name));
     endcase
     finish_run();

@@ -1396,10 +1396,10 @@
              longest);
   endtask
 
-  // Residents inserted during an idle drain stay through it, and a second
-  // drain late in the first one evicts all of them. Full-coverage singles
-  // hold off the second drain for about run_on cycles.
-  task automatic drain_restart(int run_on);
+  // Residents inserted during an idle drain stay through it, and the next
+  // idle drain evicts all of them. Full-coverage singles hold off that drain
+  // for about run_on cycles, by which time the first one has ended.
+  task automatic drain_inserts(int run_on);
     frag_t residents [$];
     int    remaining;
     int    waited;
@@ -1440,6 +1440,67 @@
     if (remaining > 0)
       fail($sformatf("second idle drain left %0d of the residents present at its start", remaining));
     wait_outstanding(500);
+  endtask
+
+  // A second idle drain restarts the first. During the first drain every set
+  // of one bank takes a resident, in consecutive cycles so that the sweep is
+  // held off, and the second pulse follows the first by fewer than 192
+  // cycles, before the first drain can have moved on 64 times. Whichever
+  // eviction operation is in flight at the second pulse then finds only a
+  // resident stamped with the first drain's epoch, which the second drain
+  // must still evict. The pulse follows a single to another bank, so that
+  // the gap before it moves the pulse against this bank's operations, which
+  // come every 3 cycles once its input stops.
+  task automatic drain_restart(int bank, int gap);
+    frag_t  residents [$];
+    int     ids [$];
+    longint first;
+    longint second;
+    longint late;
+    longint last;
+    int     remaining;
+
+    // First idle drain
+    send(frag_simple(fresh_any(), 16'hFFFF));
+    wait_sent();
+    first = core_cycle;
+    wait_cycles(16 + 8);
+
+    // One resident in every set of the bank
+    for (int s = 0; s < 64; s++) begin
+      residents.push_back(frag_simple(fresh_pos({6'(s), 2'(bank)}), 16'h0C00));
+      send(residents[s]);
+    end
+    send(frag_simple(fresh_pos({6'(rnd()), 2'(bank + 1)}), 16'hFFFF), gap);
+    wait_sent();
+    second = core_cycle;
+    foreach (residents[i])
+      ids.push_back(frag_by_key[frag_key(residents[i])]);
+    if (second - first >= 64 * EVICT_IDLE_CYCLES)
+      fail($sformatf("testbench: bank %0d residents took %0d cycles, too late for a restart", bank, second - first));
+    wait_cycles(8);
+    remaining = still_in(residents);
+    if (remaining != residents.size())
+      fail($sformatf("bank %0d: %0d residents inserted during an idle drain were evicted by it", bank,
+                     residents.size() - remaining));
+
+    // Second drain, bounded by the sweep time with no input
+    late = second + 16 + 320 * EVICT_IDLE_CYCLES + 2 + EVICT_LATENCY;
+    while (remaining > 0 && core_cycle <= late) begin
+      @(posedge clk);
+      remaining = still_in(residents);
+    end
+    last = 0;
+    foreach (ids[i])
+      if (!frag_by_key.exists(frag_key(residents[i])) && frag_left_at[ids[i]] > last)
+        last = frag_left_at[ids[i]];
+    $display("idle: bank %0d restart %0d cycles after the first drain, last resident out %0d cycles after the last fragment, %0d left in",
+             bank, second - first, last - second, remaining);
+    if (remaining > 0)
+      fail($sformatf("bank %0d: restarted idle drain left %0d of the residents present at its start", bank,
+                     remaining));
+    else
+      wait_outstanding(500);
   endtask
 
   // Full sets in one bank, evicted by an idle drain with no input. One
@@ -1584,11 +1645,13 @@
       fail($sformatf("idle drain left %0d of the residents present at its start", remaining));
     wait_outstanding(1000);
 
-    // Second drain late in the first one, and the eviction rate of a drain.
-    // The two calls start their first drains two epochs apart, so that
+    // Drains in turn and restarted, and the eviction rate of a drain. The
+    // first two calls start their first drains two epochs apart, so that
     // their drain epochs differ in bit 1.
-    drain_restart(300);
-    drain_restart(330);
+    drain_inserts(300);
+    drain_inserts(330);
+    for (int bank = 0; bank < 4; bank++)
+      drain_restart(bank, 3 + bank);
     for (int bank = 0; bank < 4; bank++)
       eviction_spacing(bank);
     ring_write(ADDR_IDLE, 8'h00);
