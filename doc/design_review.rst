@@ -122,9 +122,9 @@ is written into the specification or the integration notes.
 ===== ========= ============================================ ============================================ ==========================================
 ID    Severity  Failing case                                 Fix or reason for none                       Covered by
 ===== ========= ============================================ ============================================ ==========================================
-W1    medium    With the age evictor off, residents 16       The epoch timer stops while the age          Run ``idle``, which failed before the fix.
-                epochs old alias the drain epoch through     evictor is off, so stamps age only by
-                the 4-bit stamp and survive an idle drain.   drains.
+W1    medium    With the age evictor off, residents 16       While the age evictor is off the epoch       Run ``idle``, which failed before the fix.
+                epochs old alias the drain epoch through     advances only at drains, so stamps age
+                the 4-bit stamp and survive an idle drain.   only by drains.
 W2    minor     With the age evictor on and sustained input  Not fixed, because a per-way drain mark      Bank bench ``make age-bench``. Run
                 to one bank, the sweep can miss the 16 - L   would add about 3% to each bank and move     ``alias`` (limit 15, shift 0): 6 of 8
                 epochs in which a resident reads as          the die past the outline goal set at         residents survive a drain. Runs
@@ -191,6 +191,21 @@ W10   minor     The integration notes gave one power figure  Power of every leve
                 per level, with nothing to plan a power      sign-off run's inputs and activity, with     5's sign-off runs; each level's parts add
                 recovery on.                                 leakage by threshold voltage class.          up to its power item
                                                                                                           (runs/power_breakdown.rst).
+W11   medium    A drain pulse that met an eviction           The move-on of an operation that is in B1    Bank bench ``make age-bench``, cases
+                operation in B1 or B2 skipped that           or B2, or is issued, when the bank records   ``drain_restart`` (10 pulse timings of a
+                operation's set. Judged with the previous    the drain is not counted, so the sweep       restart) and ``drain_sweep`` (24 timings
+                stamp mask, its move-on counted as one of    visits that set again before the drain       of a first drain while the evictor
+                the drain's 64. A resident could then stay   ends (specification 5.2).                    sweeps), and run ``idle`` (a restart in
+                after an idle drain or a restart until                                                    each bank). On the earlier RTL they fail
+                later input, and a fold change with the                                                   in 2 of 10, 16 of 24 and 3 of 4; now
+                evictor on waited for the 1024-cycle                                                      all pass, the residents gone 719 and 389
+                repeat of its pulse.                                                                      cycles after the pulse at worst (bound
+                                                                                                          964) (runs/drain_restart.rst).
+W12   minor     The pipeline model writes valid bits,        Not changed. The models document states      Run ``hazards`` and the bank bench, at
+                pointer and stamps as an operation leaves    the limit (section 3.2).                     the ports only.
+                B3 and forwards them. The design writes
+                them as it leaves B2, so its own
+                arrangement is not model-checked.
 ===== ========= ============================================ ============================================ ==========================================
 
 5. Surviving mutants
