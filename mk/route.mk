@@ -27,12 +27,17 @@ define route_level
 $(call route_stage,$(1),4_1_cts,3_4_dplace.odb,cts.tcl)
 $(call route_stage,$(1),5_1_groute,4_1_cts.odb,route.tcl)
 $(call route_stage,$(1),5_2_route,5_1_groute.odb,route.tcl)
-$(call route_stage,$(1),6_final,5_2_route.odb,finish.tcl)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
 endef
 
 $(foreach partition,qfm_bank qfm_merge,$(eval $(call route_level,$(partition))))
+
+# The bank repairs slew and hold on its routed database (qfm_bank.eco.tcl)
+BANK_ECO := $(PNR_DIR)/qfm_bank.eco.tcl
+$(eval $(call route_stage,qfm_bank,5_3_eco,5_2_route.odb,routed_repair.tcl,$(BANK_ECO)))
+$(eval $(call route_stage,qfm_bank,6_final,5_3_eco.odb,finish.tcl,$(BANK_ECO)))
+$(eval $(call route_stage,qfm_merge,6_final,5_2_route.odb,finish.tcl))
 
 # The top reads the partitions' views at every stage and merges their GDS at
 # the last. It builds its clock trees with a script of its own, and repairs
@@ -42,7 +47,7 @@ ROUTE_PARTITIONS := $(PNR_VIEWS) $(BUILD)/qfm_bank/6_final.gds $(BUILD)/qfm_merg
 $(eval $(call route_stage,qfm_top,4_1_cts,3_4_dplace.odb,top_cts.tcl,$(ROUTE_PARTITIONS)))
 $(eval $(call route_stage,qfm_top,5_1_groute,4_1_cts.odb,route.tcl,$(ROUTE_PARTITIONS)))
 $(eval $(call route_stage,qfm_top,5_2_route,5_1_groute.odb,route.tcl,$(ROUTE_PARTITIONS)))
-$(eval $(call route_stage,qfm_top,5_3_eco,5_2_route.odb,top_eco.tcl,$(ROUTE_PARTITIONS)))
+$(eval $(call route_stage,qfm_top,5_3_eco,5_2_route.odb,routed_repair.tcl,$(ROUTE_PARTITIONS)))
 $(eval $(call route_stage,qfm_top,6_final,5_3_eco.odb,finish.tcl,$(ROUTE_PARTITIONS)))
 $(BUILD)/qfm_top/6_final.gds: $(BUILD)/qfm_top/6_final.odb
 
@@ -50,9 +55,10 @@ $(BUILD)/qfm_top/6_final.gds: $(BUILD)/qfm_top/6_final.odb
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: cts-bank route-bank gds-bank cts-merge route-merge gds-merge cts-top route-top eco-top gds-top
+.PHONY: cts-bank route-bank eco-bank gds-bank cts-merge route-merge gds-merge cts-top route-top eco-top gds-top
 cts-bank:    $(BUILD)/qfm_bank/4_1_cts.odb
 route-bank:  $(BUILD)/qfm_bank/5_2_route.odb
+eco-bank:    $(BUILD)/qfm_bank/5_3_eco.odb
 gds-bank:    $(BUILD)/qfm_bank/6_final.gds
 cts-merge:   $(BUILD)/qfm_merge/4_1_cts.odb
 route-merge: $(BUILD)/qfm_merge/5_2_route.odb

@@ -13,6 +13,9 @@ source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
 rename flow_read_liberty read_liberty
 source [file join $root flow pnr $level.route.tcl]
+if {[file exists [file join $root flow pnr $level.eco.tcl]]} {
+  source [file join $root flow pnr $level.eco.tcl]
+}
 
 # A level that repairs its routed database in a stage of its own names it
 if {![info exists routed_stage]} {

@@ -1,5 +1,5 @@
 # =============================================================================
-# top_eco.tcl : slew repair of the routed top from extracted wires
+# routed_repair.tcl : slew and hold repair of a routed level
 # =============================================================================
 
 # Both corners, as in cts.tcl
@@ -13,6 +13,9 @@ source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
 rename flow_read_liberty read_liberty
 source [file join $root flow pnr $level.route.tcl]
+if {[file exists [file join $root flow pnr $level.eco.tcl]]} {
+  source [file join $root flow pnr $level.eco.tcl]
+}
 
 set ::clock_tree_built 1
 set reports [file join $build reports]
@@ -116,8 +119,19 @@ foreach entry [lrange $before 0 9] {
   puts [format "  %-40s %6.1f ps" {*}$entry]
 }
 
+# A partition repairs hold here as well, since its repair at global route
+# reads estimated wires. After the bank's detailed route two scan hops behind
+# a late leaf of a gated clock read 4 ps short at FF.
+set hold_repair 0
+if {[info exists eco_hold_margin]} {
+  set hold_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+  set hold_repair [expr {$hold_worst < $eco_hold_margin}]
+  utl::info FLW 329 [format "worst hold %.1f ps against a margin of %.1f ps before the repair" \
+    $hold_worst $eco_hold_margin]
+}
+
 # Nothing to repair: the routed database passes on unchanged.
-if {[llength $before] == 0 && [dict size $marked] == 0} {
+if {[llength $before] == 0 && [dict size $marked] == 0 && !$hold_repair} {
   save_stage 5_3_eco.odb
   file copy -force $routed_spef [file join $build 5_3_eco.spef]
   write_summary $before $before -
@@ -143,6 +157,13 @@ foreach inst [$block getInsts] {
 }
 if {[llength $before] > 0} {
   repair_design -slew_margin $eco_slew_margin -cap_margin 10
+}
+if {$hold_repair} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_cells
+}
+if {[llength $before] > 0 || $hold_repair} {
   detailed_placement
 }
 
@@ -180,7 +201,7 @@ check_placement -verbose
 # the test on an unchanged database it added a marker, so it runs only when
 # a net changed.
 if {[dict size $touched] == 0} {
-  utl::warn FLW 195 "repair_design changed nothing, [llength $before] pins stay above the target"
+  utl::warn FLW 195 "the repair changed nothing, [llength $before] pins stay above the target"
   save_stage 5_3_eco.odb
   file copy -force $routed_spef [file join $build 5_3_eco.spef]
   write_summary $before $before -
@@ -278,4 +299,8 @@ foreach entry [lrange $after 0 9] {
   puts [format "  %-40s %6.1f ps" {*}$entry]
 }
 report_check_types -max_slew -max_capacitance -violators
+if {[info exists eco_hold_margin]} {
+  utl::info FLW 330 [format "worst hold %.1f ps at SS and %.1f ps at FF after the repair" \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
 write_summary $before $after $drc
