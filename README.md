@@ -198,12 +198,14 @@ Other targets are listed below.
 |---|---|
 | `make bench` | every testbench run in Verilator, with the figures |
 | `make age-bench` | bank testbench of the age stamp alias bound, with its two intended failures |
-| `make xcheck` | the four-state Icarus simulation after reset |
+| `make xcheck`, `xcheck-eco`, `xcheck-selftest` | the four-state Icarus simulation after reset on the frozen and on the patched ECO sources, and its failure on sources with a flop that never leaves X |
 | `make model` | both Murphi models (outside CI) |
 | `make model-check` | the reference model's self-test |
 | `make synth-bank`, `synth-merge`, `synth-top` | ORFS synthesis of one level |
 | `make place-bank`, `place-merge`, `place-top` | floorplan, power grid, scan and placement |
 | `make gds-bank`, `gds-merge`, `gds-top` | clock tree, routing, fill and GDS of a level |
+| `make eco-bank`, `eco-top` | hold and slew repair of the routed bank, slew repair of the routed top (`flow/pnr/routed_repair.tcl`) |
+| `make check-floorplan-bank`, `check-floorplan-selftest` | the placed bank against the floorplan plan (utilization 55% within one point), and the check's failure on a bank with a core 4% taller |
 | `make scan-shift` | shift simulation through every scan chain of each level |
 | `make chip-scan`, `chip-scan-eco`, `chip-scan-fault` | gate-level shift of the whole block from the top's ports, held outputs in func, and the failing run on a broken link |
 | `make outline` | outline of every level from the synthesised netlists |
@@ -213,7 +215,7 @@ Other targets are listed below.
 | `make check-view-limits`, `view-limits-selftest` | every view's pin limits against the netlist, SPEF and Liberty, and the check's failure on a broken view |
 | `make pin-limits-top` | the routed top's partition pins with the highest slew, each with its view's limit |
 | `make power-breakdown` | each level's power by part and leakage by threshold voltage class, from its sign-off run |
-| `make signoff` | every level and the ECO to GDS, `signoff --release` on each, scan shift, own checks, flat timing |
+| `make signoff` | every level and the ECO to GDS, `signoff --release` on each, the four-state simulation of the frozen and the ECO sources, scan shift, own checks, flat timing |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, constraints and budgets of each level in `build/handoff`, and in `build/handoff/eco` the ECO partition's views, its routed database (ODB, DEF) and the top GDS with it |
 | `make eco-merge`, `eco-signoff` | the ECO of the merge partition on its frozen routed database, and its sign-off |
 | `make eco-top-gds` | the top's GDS with the ECO partition merged |
