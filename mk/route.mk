@@ -47,8 +47,9 @@ ROUTE_PARTITIONS := $(PNR_VIEWS) $(BUILD)/qfm_bank/6_final.gds $(BUILD)/qfm_merg
 $(eval $(call route_stage,qfm_top,4_1_cts,3_4_dplace.odb,top_cts.tcl,$(ROUTE_PARTITIONS)))
 $(eval $(call route_stage,qfm_top,5_1_groute,4_1_cts.odb,route.tcl,$(ROUTE_PARTITIONS)))
 $(eval $(call route_stage,qfm_top,5_2_route,5_1_groute.odb,route.tcl,$(ROUTE_PARTITIONS)))
-$(eval $(call route_stage,qfm_top,5_3_eco,5_2_route.odb,routed_repair.tcl,$(ROUTE_PARTITIONS)))
-$(eval $(call route_stage,qfm_top,6_final,5_3_eco.odb,finish.tcl,$(ROUTE_PARTITIONS)))
+TOP_ECO := $(PNR_DIR)/qfm_top.eco.tcl
+$(eval $(call route_stage,qfm_top,5_3_eco,5_2_route.odb,routed_repair.tcl,$(ROUTE_PARTITIONS) $(TOP_ECO)))
+$(eval $(call route_stage,qfm_top,6_final,5_3_eco.odb,finish.tcl,$(ROUTE_PARTITIONS) $(TOP_ECO)))
 $(BUILD)/qfm_top/6_final.gds: $(BUILD)/qfm_top/6_final.odb
 
 # -----------------------------------------------------------------------------
