@@ -19,12 +19,15 @@ and u_bank3 are its mirror image about the vertical axis. u_merge is the
 merge partition (``qfm_merge``). The chip sees only the top's ports, which
 the Hawksbill-QFM interface document specifies.
 
-The figures in these notes come from the release run, one ``make signoff``
-of commit f07d5b0 in a fresh clone with an empty build folder and an empty
-HOME. Commit f07d5b0 has the design, flow and constraints of release 1.0
-(commit 936a281), and the run built every level and the ECO from the RTL.
-``make signoff`` ended with exit code 0 after 264 minutes. Each figure names
-the part of the release run that made it. The parts are listed below.
+The figures in these notes come from the release run of release 1.3
+(release run 6, commit f32fa87), one ``make signoff`` in a fresh clone at
+the Makefile's 4 threads. Its build folder had served earlier starts on the
+commits before f32fa87, and ``make`` reused every stage database whose
+inputs were unchanged, as the stage hashes (``build/LEVEL/STAGE.inputs``)
+decide. Every sign-off run and own check ran again. The starts are listed
+in the run record Release sign-off runs, section 7. Each figure names the
+part of the release run that made it, and a figure that release run 6 did
+not measure again names the run that did. The parts are listed below.
 
 ==================== ==============================================================
 Part                 What was run
@@ -41,7 +44,12 @@ merge ECO sign-off   ``signoff run signoff/qfm_merge_eco.toml --release`` on the
                      ECO database that ``make eco-merge`` built
 top ECO sign-off     ``signoff run signoff/qfm_top_eco.toml --release`` on the top
                      with the ECO partition
-own checks           ``make scan-shift`` on the final databases, ``make targets``,
+own checks           ``make xcheck`` and ``xcheck-eco`` (four-state simulation of
+                     the frozen and the patched ECO sources),
+                     ``make check-view-limits``, ``make scan-shift`` on the final
+                     databases, ``make chip-scan``, ``chip-scan-eco`` and
+                     ``chip-scan-fault``, ``make check-floorplan-merge`` and
+                     ``check-floorplan-top``, ``make targets``,
                      ``make flat-timing`` and ``make eco-flat-timing``
 hand-off             ``make handoff``
 ==================== ==============================================================
@@ -52,10 +60,14 @@ hand-off             ``make handoff``
 2.1 Outline
 -----------
 
-The outline of each level is listed below, from the release databases. It
-is the outline that the specification, section 14.1, derives. The
-partitions share one height, and the die is four times as long as it is
-tall.
+The outline of each level is listed below, from the release databases of
+release run 6. It is the outline that the specification, section 14.1,
+derives. The partitions share one height, and the die is four times as
+long as it is tall. The floorplan check holds the utilization after scan
+within one point of the 55% (bank) and 52% (merge partition) from which
+the outline is derived. CI runs it on the bank (``check-floorplan-bank``),
+and ``make signoff`` on the merge partition and the top
+(``check-floorplan-merge`` and ``check-floorplan-top``).
 
 =========== ======================= =========== ================================
 Level       Width by height         Area        Database
@@ -65,7 +77,7 @@ qfm_bank    95.688 by 104.49 um     9,998 um2   ``build/qfm_bank/6_final.odb``
 qfm_merge   106.002 by 104.49 um    11,076 um2  ``build/qfm_merge/6_final.odb``
 =========== ======================= =========== ================================
 
-The partitions stand in the release run's top database as listed below.
+The partitions stand in release run 6's top database as listed below.
 Every one spans y = 14.016 to 118.506 um, which leaves a band of 14.016 um
 along the south edge and 14.064 um along the north edge for the top's logic
 and long buses.
@@ -81,8 +93,8 @@ u_bank3     qfm_bank    MY           433.824 to 529.512
 =========== =========== ============ ===============================
 
 The widest channel between partitions is 10.014 um (u_merge to u_bank2),
-and the other three are 10.008 um, within the 12 um of the specification,
-by the channels check of the release run's ``make targets``.
+and the other three are 10.008 um, within the 12 um of the specification.
+The channels check of ``make targets`` holds that limit (section 10.1).
 
 2.2 Pins
 --------
@@ -91,7 +103,7 @@ Every signal pin of the top is on the die edge, 0.24 um long. Pins on the
 north and south edges are on M5. Pins on the east and west edges alternate
 between M4 and M6. Each bus is spread evenly, in bit order, over its span.
 The spans follow the die and the partitions, so they move with the outline.
-The pins of the release run's top database are listed below by interface,
+The pins of release run 6's top database are listed below by interface,
 with the span of their centres.
 
 =============== ============================ ====== ===== ==================== ======
@@ -113,7 +125,7 @@ resets, test controls and export port lie in the north band, and the scan
 pins in the south band. The top's only supply pins are VDD and VSS on its
 M9 straps (section 5).
 
-The partition pins are listed below from the release run's LEFs
+The partition pins are listed below from release run 6's LEFs
 (``build/qfm_bank/qfm_bank.lef`` and ``build/qfm_merge/qfm_merge.lef``), in
 each partition's own frame. Every pin is 0.24 um long. The mirrored banks
 u_bank2 and u_bank3 therefore have their ``cand_`` pins on the west edge,
@@ -148,7 +160,7 @@ The top routes signals on M2 to M7 and the partitions on M2 to M6, with
 clocks from M4 up. M8 and M9 carry only the top's power grid, whose M9
 straps take the chip's bumps (section 5). The top keeps M7 0.32 um clear
 over the pin columns of every partition side edge, because the partitions'
-LEFs do not obstruct M7. The release run's top route made six such
+LEFs do not obstruct M7. Release run 6's top route made six such
 keep-outs (``FLW-0181`` in ``build/qfm_top/logs/5_1_groute.log``).
 
 3. Clocks
@@ -178,16 +190,16 @@ clock has a separate tree in the top.
 
 The insertion delays are listed below. Each is the mean clock arrival at the
 registers from the level's own clock pin, with extracted parasitics, from
-the release run of release 1.2 (release run 5, commit e13b89e).
+the release run of release 1.3 (release run 6, commit f32fa87).
 
 ========== ================================ ========== ========== ========== =======================
 Clock      Registers                        SS         TT         FF         Source
 ========== ================================ ========== ========== ========== =======================
-clk        top's own                        455.4 ps   338.9 ps   274.4 ps   clocks item, top
+clk        top's own                        450.5 ps   335.8 ps   272.5 ps   clocks item, top
                                                                              sign-off
-ring_clk   top's own                        255.0 ps   193.6 ps   159.8 ps   clocks item, top
+ring_clk   top's own                        241.6 ps   183.7 ps   151.5 ps   clocks item, top
                                                                              sign-off
-clk        bank, from the bank's pin        235.3 ps   173.2 ps   139.1 ps   clocks item, bank
+clk        bank, from the bank's pin        241.9 ps   177.4 ps   142.2 ps   clocks item, bank
                                                                              sign-off
 clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   clocks item, merge
                                                                              sign-off
@@ -208,17 +220,17 @@ build after the run (skew 57.5 and 54.5 ps), each
 over 33,167 clock pins; the specification's skew limit of 100 ps is set at
 SS.
 
-The chip's tree should balance ``clk`` against the flat figure at SS. The
-top's clock stage of the release run balanced the tree to a target of
-447.0 ps at SS, and to 450.1 ps after detailed placement, where it added no
+The chip's tree should balance ``clk`` against the flat figure at SS. In
+release run 6 the top's clock stage balanced the tree to a target of
+447.0 ps at SS, and to 450.4 ps after detailed placement, where it added no
 stage (``FLW-0173`` in ``build/qfm_top/logs/4_1_cts.log``). After that stage
 the flow's own estimate puts the arrival at the partition clock pins
-between 219.3 ps (u_merge) and 238.9 ps (u_bank3) at SS
-(``build/qfm_top/reports/4_1_cts_summary.txt``). The top's Liberty view at
-SS (``build/qfm_top/qfm_top_slow.lib``) gives a minimum and maximum clock
-tree path on ``clk`` of 207.3 and 248.4 ps for the rising edge. These lie
-near the arrival at the partitions' clock pins and leave out the
-partitions' own trees, so they are not a measure of the registers'
+between 220.4 ps (u_merge) and 240.6 ps (u_bank3) at SS
+(``build/qfm_top/reports/4_1_cts_summary.txt``). In release run 5 the top's
+Liberty view at SS (``build/qfm_top/qfm_top_slow.lib``) gave a minimum and
+maximum clock tree path on ``clk`` of 207.3 and 248.4 ps for the rising
+edge. These lie near the arrival at the partitions' clock pins and leave
+out the partitions' own trees, so they are not a measure of the registers'
 insertion.
 
 4. Resets
@@ -280,18 +292,20 @@ qfm_top     M9       2.0 um       6.0 um       vertical straps over the whole co
                                                (one every 3.0 um), supply pins
 =========== ======== ============ ============ ====================================
 
-The release run's top database has 88 M9 straps of each rail, each running
+Release run 6's top database has 88 M9 straps of each rail, each running
 the height of the core, and 24 M8 straps of each rail. Each rail has 19 M6
 straps in both partitions, and 18 M5 straps in the bank and 20 in the merge
 partition. Every via array of the top's grid has a cut pitch (0.078 um up to
 V7, 0.114 um on V8), as the specification, section 14.4, gives it, except
 the stacks from the M2 rails to the M7 straps of the bands and channels
-(3,093 of VDD and 3,051 of VSS), which since release 1.2 take one cut on
-each layer from V2 to V6. An array there left a 0.51 um M3 pad on every
-rail under a strap, where the router met markers. A single-cut stack adds
-46.6 ohm; the most loaded carries 60.3 uA at the workload (the record of
-the top power grid, section 6). The kit gives no current limit for its
-vias, and no electromigration check is run.
+(3,093 of VDD and 3,051 of VSS), which take one cut on each layer from V2
+to V6. An array there leaves a 0.51 um M3 pad on every rail under a strap,
+where the router meets markers. A single-cut stack has 66.2 ohm, 46.6 ohm
+more than an array (the record of the top power grid, section 6). In
+release run 6 the most loaded stack, on VSS in the north band over
+u_merge, carried 66.8 uA at the workload, 4.4 mV across the stack. The kit
+gives no current limit for its vias, and no electromigration check is
+run.
 
 The chip's bumps are the feed points. They are modelled as 16 um pads on
 M9, 50 um apart for each rail, with the VSS lattice offset from the VDD
@@ -310,7 +324,7 @@ Each pad feeds every M9 strap of its rail that lies wholly under it, at the
 pad's centre and 6 um above and below it. The points are listed in the
 ``[power]`` table of the top's sign-off configuration
 (``signoff/qfm_top.toml``) and must be derived again when the outline or
-the M9 pitch changes. The ir item of the release run's top sign-off fed VDD
+the M9 pitch changes. The ir item of release run 6's top sign-off fed VDD
 at its 156 points and VSS at its 207 points.
 
 5.2 IR drop share
@@ -319,7 +333,7 @@ at its 156 points and VSS at its 207 points.
 Static IR drop is limited to 3% of the supply over both levels, shared as
 1.5% at the top and 1.5% in each partition, because the drops of the levels
 add. The figures are listed below, from the ir item of each sign-off run of
-the release run, with the workload's power at TT (power item of the same
+release run 6, with the workload's power at TT (power item of the same
 run), as a share of the 0.70 V of that corner.
 
 =================== ======= ========== ========== ==================== ========================
@@ -327,7 +341,7 @@ Level               Limit   VDD        VSS        Power, workload, TT  Source
 =================== ======= ========== ========== ==================== ========================
 qfm_bank            1.5%    1.201%     1.189%     34.3 mW each         bank sign-off
 qfm_merge           1.5%    0.624%     0.625%     13.6 mW              merge sign-off
-qfm_top             1.5%    0.966%     0.761%     154.3 mW, whole      top sign-off
+qfm_top             1.5%    0.939%     0.916%     154.5 mW, whole      top sign-off
                                                   strip
 qfm_merge_eco       1.5%    0.624%     0.625%     13.6 mW              merge ECO sign-off
 qfm_top_eco         1.5%    0.965%     0.761%     154.3 mW, whole      top ECO sign-off
@@ -340,16 +354,15 @@ ECO top and merge   3%      1.589%     1.386%                          sum of th
 =================== ======= ========== ========== ==================== ========================
 
 Every level meets its share and every sum meets the 3%. The top's worst
-points lie at the clock spine's buffer ``clkbuf_spine_clk_3_1`` in the
-north band (VDD, 6.76 mV), above the most loaded rail stack, and at the
-centre of u_bank2 (VSS, 5.33 mV). In release 1.1, with arrays in the rail
-stacks, the top read 0.915% and 0.761%, its VDD point at the centre of
-u_bank3. The bank's and merge partition's worst points lie at their
-memories (u_tag01 in the bank, 8.41 mV on VDD, and the owner memory in the
-merge partition, 4.37 mV on VDD). The top's power item counts each bank
-with the 34.29 mW and the merge partition with the 13.62 mW of its own run.
-The memories are taken as their LEF pins at 4 mW for each single-port and
-3 mW for each two-clock macro, so the drop near them is an estimate.
+points lie at clock tree buffers in the north band: ``clkbuf_pad_83`` over
+u_bank3 (VDD, 6.57 mV) and ``clkbuf_pad_84`` over u_merge (VSS, 6.42 mV),
+beside the most loaded rail stack. The bank's and merge partition's worst
+points lie at their memories (u_tag01 in the bank, 8.40 mV on VDD, and the
+owner memory in the merge partition, 4.37 mV on VDD). The top's power item
+counts each bank with the 34.31 mW and the merge partition with the
+13.62 mW of its own run. The memories are taken as their LEF pins at 4 mW
+for each single-port and 3 mW for each two-clock macro, so the drop near
+them is an estimate.
 
 The top's solver draws the whole current of a partition through one point
 of each supply pin, the point nearest the partition's centre. The top's
@@ -425,9 +438,9 @@ Every external delay counts from the mean clock arrival at the block's
 registers. The constraints place it on the register clock pin nearest that
 mean, which each hand-off SDC names with ``-reference_pin``. The
 constraints drive every input with a BUFx4_ASAP7_75t_R and load every
-output with 10 fF. The top's budgets are listed below, from the release
-run's budget table (``build/handoff/qfm_top/qfm_top.budgets.txt``) and the
-committed constraints. In the shift mode every port gets 2.0 ns.
+output with 10 fF. The top's budgets are listed below, from the budget
+table of release run 5 (``build/handoff/qfm_top/qfm_top.budgets.txt``) and
+the committed constraints. In the shift mode every port gets 2.0 ns.
 
 ====================================== ========= ========= ================================
 Ports                                  Clock     func      Holder
@@ -454,8 +467,8 @@ func and 3.5 ns in shift) and the outside 65%, so one bank constraint set
 holds in all four placements. The merge partition's ``disp_`` ports face the
 die edge and get the top's 560 ps plus 60 ps for the top's port buffer and
 wire (620 ps in func and 2.06 ns in shift). These partition figures are
-those of the release run's budget tables of the bank and the merge
-partition (section 9).
+those of release run 5's budget tables of the bank and the merge partition
+(section 9).
 
 7. Scan and test
 ================
@@ -466,14 +479,14 @@ partition (section 9).
 The block has full mux-D scan of 23 chains, each on its own pair of
 ``scan_in`` and ``scan_out`` bits. Every flop except the reset and crossing
 synchronizers is on a chain. The chain lengths are listed below, from the
-scan stitching of the release run (``FLW-0323`` in
+scan stitching of release run 6 (``FLW-0323`` in
 ``build/LEVEL/logs/3_2_scan.log`` of the bank, the merge partition and the
 top).
 
 =========== ========== ============================ =========================
 Bits        Clock      Flops                        Length
 =========== ========== ============================ =========================
-3:0         clk        u_bank0                      1341, 1342, 1341, 1342
+3:0         clk        u_bank0                      1341, 1342, 1342, 1342
 7:4         clk        u_bank1                      as u_bank0
 11:8        clk        u_merge                      2723, 2724, 2724, 2724
 15:12       clk        u_bank2                      as u_bank0
@@ -597,14 +610,15 @@ with ``set_driving_cell`` ignored, since the timing model would otherwise
 count the clock port's driver into every arc. Clocks are propagated through
 the routed tree with the extracted wiring.
 
-Since release 1.2 every view carries the limits of its pins, as an abstract
-generator writes them (``flow/pnr/pin_limits.tcl``, in the same session as
-the view): each input a ``max_transition``, the smallest limit of the cell
-pins that it drives inside the level (320 ps on every input of every level,
-since all those pins are the kit's), and each output a
-``max_capacitance``, the limit of its driving cell pin less the level's own
-extracted wire and pin load on that net (40.70 to 92.10 fF in the
-partitions at SS). A chip that reads the views alone therefore holds the
+Every view carries the limits of its pins, as an abstract generator writes
+them (``flow/pnr/pin_limits.tcl``, in the same session as the view): each
+input a ``max_transition``, the smallest limit of the cell pins that it
+drives inside the level (320 ps on every input of every level, since all
+those pins are the kit's), and each output a ``max_capacitance``, the limit
+of its driving cell pin less the level's own extracted wire and pin load on
+that net. In the partition views of release run 6 at SS the output limits
+read 38.95 to 91.48 fF in the bank and 40.70 to 92.10 fF in the merge
+partition. A chip that reads the views alone therefore holds the
 partition pins. ``scripts/check_view_limits.py`` recomputes every limit from
 the written netlist, the SPEF and the kit's Liberty text; ``make handoff``
 runs it on every view that it copies, and fails on a missing or differing
@@ -648,7 +662,7 @@ Target               Work
 Each target first builds what it needs if that is not up to date, so ``make
 handoff`` in a fresh clone builds every level from the RTL. ``make signoff``
 runs ``make handoff`` after the sign-off runs and the project's own checks,
-so the release run wrote the views of the databases that it signed off.
+so a release run writes the views of the databases that it signs off.
 
 In release run 5, ``make handoff`` wrote the ten files of section 9.1 in
 each of ``build/handoff/qfm_bank``, ``build/handoff/qfm_merge``,
@@ -664,21 +678,20 @@ partition into ``build/handoff/eco``. The budget tables hold 17, 34, 27 and
 10.1 Verdicts
 -------------
 
-The frozen design and the ECO are signed off. In the release run of
-release 1.2 (release run 5, commit e13b89e) every
-configuration gave SIGNOFF PASS with ``--release``, and the project's own
-checks and the hand-off passed. The verdicts are listed below, from the last
-line of each log in ``build/signoff_logs``, with the worst func slacks of
-the slack item of the same run.
+The verdicts of the release run of release 1.3 (release run 6, commit
+f32fa87) are listed below, from the last line of each log in
+``build/signoff_logs``, with the worst func slacks of the slack item of the
+same run. Every configuration ran with ``--release``, and the bank, the
+merge partition, the top and the merge ECO gave SIGNOFF PASS.
 
 ================= ============= ========== ========= ===========================================
 Configuration     Verdict       Setup, SS  Hold, FF  Checks
 ================= ============= ========== ========= ===========================================
-``qfm_bank``      SIGNOFF PASS  +20.0 ps   +6.1 ps   28 passed; not applicable: frozen, antenna,
+``qfm_bank``      SIGNOFF PASS  +11.1 ps   +9.9 ps   28 passed; not applicable: frozen, antenna,
                                                      rebuilt, levels, goals, faults
 ``qfm_merge``     SIGNOFF PASS  +13.8 ps   +5.4 ps   28 passed; not applicable: frozen, antenna,
                                                      rebuilt, levels, goals, faults
-``qfm_top``       SIGNOFF PASS  +175.5 ps  +7.1 ps   30 passed; not applicable: frozen, antenna,
+``qfm_top``       SIGNOFF PASS  +172.8 ps  +7.7 ps   30 passed; not applicable: frozen, antenna,
                                                      rebuilt, faults
 ``qfm_merge_eco`` SIGNOFF PASS  +12.9 ps   +5.4 ps   30 passed; not applicable: antenna, rebuilt,
                                                      levels, faults
@@ -691,7 +704,7 @@ the repository, passed in every configuration. The top's slack item times
 the partitions by their Liberty views, and its levels item found the whole
 runs of the partitions that it holds passing.
 
-The project's own checks of the release run are listed below, from
+The project's own checks of release run 6 are listed below, from
 ``build/signoff_logs/own.log``.
 
 ========================= ==============================================================
@@ -779,18 +792,67 @@ Top wire length                 299,577 um                       299,977 um
 Top func setup, SS              +179.5 ps                        +175.5 ps
 =============================== ================================ ================================
 
+Release 1.3 changed the bank's evictor. A drain no longer counts the
+move-on of an eviction operation judged with the previous stamp mask, and
+it covers every resident present at its start (specification, section 5.2,
+and Design review of the plan, section 4, W11). The bank's synthesized
+netlist grew by 401 cells, and the outline of section 2.1 was kept (54.95%
+after scan). The first sign-off of the bank in release run 6 read -4.1 ps
+of hold at FF on two scan hops (``u_queue.entries[0].word[111]`` QN to
+``word[26]`` SI) after the detailed route. The bank therefore repairs hold
+and slew on its routed database in a stage of its own (``5_3_eco``,
+``flow/pnr/routed_repair.tcl`` with ``flow/pnr/qfm_bank.eco.tcl``), to a
+hold margin of 10 ps. The top's first sign-off then failed hold at FF on
+``rast_valid`` to ``accepted`` (section 10.4), and the top's routed repair
+stage now repairs hold as well, to 8 ps (``flow/pnr/qfm_top.eco.tcl``).
+``make signoff`` also runs the four-state simulation on the frozen and the
+patched ECO sources, and the floorplan check narrows its utilization band
+to one point and reads the merge partition on its scan database (section
+2.1). The figures that moved are listed below, release run 5 (release 1.2)
+against release run 6 (release 1.3).
+
+=============================== ================================ ================================
+Item                            Release run 5                    Release run 6
+=============================== ================================ ================================
+Bank cells, synthesized         21,932                           22,333
+Bank scan chains                1341, 1342, 1341, 1342           1341, 1342, 1342, 1342
+Bank func setup, SS             +20.0 ps                         +11.1 ps
+Bank func hold, FF              +6.1 ps                          +9.9 ps
+Bank clk insertion, SS          235.3 ps                         241.9 ps
+Bank routed repair              no such stage                    50 HB4xp67 delay cells for 51
+                                                                 endpoints under 10 ps, 21 cells
+                                                                 moved, 155 nets routed again,
+                                                                 route clean at pass 6
+Bank power, workload, TT        34.29 mW                         34.31 mW
+Top routed repair               no marker and no pin to repair,  4 hold buffers for 4 endpoints
+                                nothing changed                  under 8 ps, 11 nets routed
+                                                                 again, markers 28, 25, 25, 1,
+                                                                 1 and 0 after each pass
+Top func setup, SS              +175.5 ps                        +172.8 ps
+Top func hold, FF               +7.1 ps                          +7.7 ps
+Top insertion, SS               ``clk`` 455.4 ps, ``ring_clk``   ``clk`` 450.5 ps, ``ring_clk``
+                                255.0 ps                         241.6 ps
+Top slew at SS                  0 pins over, worst 249.6 ps on   0 pins over, worst 283.3 ps on
+                                ``wire1348/A``                   ``wire1259/A``
+Top drop VDD / VSS              0.966% / 0.761%                  0.939% / 0.916%
+Most loaded rail stack          60.3 uA (VDD)                    66.8 uA (VSS)
+Top cells placed, area          8,424, 1,353.5 um2               8,438, 1,356.7 um2
+Top wire length                 299,977 um                       297,643 um
+Whole top power, workload, TT   154.3 mW                         154.5 mW
+=============================== ================================ ================================
+
 10.3 ECO
 --------
 
 The ECO of the merge partition (the facing rule, specification, section 15,
 and interface document, section 8) is signed off at the partition and at the
-top. The merge ECO sign-off passed its frozen item (ports, pins, pin order,
-outline, placement and clock tree unchanged) and its goal of fewer than 3%
-changed instances, at 0.0067% (30,047 placed cells against 30,045 in the
-frozen partition). The top ECO sign-off ran on the frozen top with the ECO
-partition, and its frozen item found the top's netlist, placement, clock
-tree and pins unchanged. ``make eco-flat-timing`` timed the whole block with
-the ECO partition (section 10.1).
+top. In release run 6 the merge ECO sign-off passed its frozen item
+(ports, pins, pin order, outline, placement and clock tree unchanged) and
+its goal of fewer than 3% changed instances, at 0.0067% (30,047 placed
+cells against 30,045 in the frozen partition). The top ECO sign-off ran on
+the frozen top with the ECO partition, and its frozen item found the top's
+netlist, placement, clock tree and pins unchanged. ``make eco-flat-timing``
+timed the whole block with the ECO partition (section 10.1).
 
 10.4 Weaknesses
 ---------------
@@ -817,33 +879,38 @@ The weaknesses below stay in the design and concern the chip.
   the specification, section 5.2. The bank testbench ``make age-bench``
   shows the alias and the bounds on the RTL, also at the reset value. The
   bounds assume that dispatch takes quads, and input that stops and starts,
-  with drains, is not bounded. Release 1.0.1 reset ``AGE`` to limit 4,
-  shift 0, outside the region; release 1.1 and its release run carry the
-  new reset value.
+  with drains, is not bounded.
 - The memories are models with a typical view and no layout, so timing,
   power and IR drop near them are estimates, and the GDS needs their layouts
-  before tape-out. The partitions' sign-off runs of the release run note
+  before tape-out. The partitions' sign-off runs of release run 6 note
   this in their slack and power items.
 - The top's Liberty views understate the insertion delay of ``clk``
   (section 3.2).
 - The top's IR figure rests on a solver that draws each partition's current
   at one point of each supply pin (section 5.2).
 - The drc check of the sign-off command runs its deck on a sample of each
-  die's windows. In the release run it ran on 152 of the top's 756 windows,
+  die's windows. In release run 6 it ran on 152 of the top's 756 windows,
   36 of the bank's 110 and 36 of the merge partition's 121.
-- The top's rail via stacks take one cut on each layer since release 1.2,
-  which removed the router markers beside them (section 10.2). Each adds
-  46.6 ohm, and the most loaded carries 60.3 uA at the workload. The kit
-  gives no current limit for its vias or wires, so no electromigration
+- The top's rail via stacks take one cut on each layer, which keeps the
+  router markers away from them (section 10.2). Each adds 46.6 ohm, and in
+  release run 6 the most loaded carried 66.8 uA at the workload. The kit
+  gives no current limit for its vias or wires, and no electromigration
   check is run on any level.
 - The views' pin limits are the first cell pins' own limits; a chip that
   wants tighter transitions at the partition edges must set them. The
   views carry no fanout limit (the kit sets none).
-- The top's routed repair stage routes again after a pin without access
-  point (DRT-1231). The retry was seen only on work run top-5, whose route
-  then ended on 97 markers on its newly buffered nets; in release run 5 the
-  stage had nothing to repair and did not route.
+- The flow's hold figures on the routed database can read above the
+  sign-off command's. Before the top repaired hold, its two-corner session
+  in release run 6 read +0.2 ps on ``rast_valid`` to ``accepted`` where
+  sign-off read -3.1 ps at FF. The routed repair stages therefore repair
+  hold to a margin of 10 ps in the bank and 8 ps in the top, and release
+  run 6 ended at +9.9 and +7.7 ps in sign-off (section 10.1).
+- The routed repair stage routes again after a pin without access point
+  (DRT-1231). The retry was seen only on work run top-5, whose route then
+  ended on 97 markers on its newly buffered nets. In release run 6 neither
+  the bank's stage (155 nets) nor the top's (11 nets) met DRT-1231, and
+  both routes ended clean.
 - The power breakdown (section 5.3) rests on the memories' typical views
-  and on the specification's stated 4 and 3 mW for each memory, which are
-  38% of the block's power; the activity comes from a run without cell
-  delays, so glitch power is left out.
+  and on the specification's stated 4 and 3 mW for each memory, which were
+  38% of the block's power in release run 5. The activity comes from a run
+  without cell delays, so glitch power is left out.

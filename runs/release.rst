@@ -38,6 +38,11 @@ release 5 e13b89e  270 minutes   release 1.2: pin limits in every view, the top'
                                  without the partition nets; every
                                  configuration SIGNOFF PASS; own checks,
                                  view limits and hand-off pass (section 6)
+release 6 f32fa87  @@RUNTIME@@   release 1.3: the bank's drain count, hold
+                                 repair on the routed bank and top, four-state
+                                 simulation in make signoff; built in one
+                                 build folder over three starts (section 7);
+                                 @@RESULT@@
 ========= ======== ============= ==============================================
 
 2. Release 1 and what it changed
@@ -448,3 +453,44 @@ ps) at FF, against 341.8 and 279.9 ps on release 4's build; and
 ring_clk group at +2343.4 ps (``ring_in_valid`` to ``ring_out_data[0]``),
 against +2354.8 ps in release 4. The scripts of ``make power-breakdown`` ran on the
 three levels' sign-off runs (the power breakdown record).
+
+
+7. Release 6 (release 1.3)
+==========================
+
+Release 6 signs off commit f32fa87. Unlike the earlier releases it is not
+one start in an empty build folder. The machine of release 5 was replaced,
+and the bank's RTL changed, so every level was built again in one build
+folder of a fresh clone (with the locked limits beside it, an empty HOME
+and the flow's default of 4 threads), over three starts of ``make``. Each
+later start reused the stage databases whose inputs' content was unchanged,
+as the stage hashes (``build/LEVEL/STAGE.inputs``) decide, and reran every
+sign-off run and own check. The starts are listed below.
+
+========= ======== ==========================================================
+Start     Commit   What it ran and found
+========= ======== ==========================================================
+flow      d5b82fe  synthesis, placement and routing of both partitions; the
+                   make was stopped during their detailed routes, which ran
+                   to their end (the merge partition's and the bank's route
+                   inputs are those of every later commit)
+1         51af701  ``make signoff``: bank and merge partition sign-off; the
+                   bank failed slack, hold at FF -4.1 ps on two scan hops
+                   (``u_queue.entries[0].word[111]`` QN to ``word[26]`` SI),
+                   as the flow's own extracted figure after the detailed
+                   route had read (-4.1 ps); stopped during the top's route
+2         cbcc242  ``make signoff`` with the bank's routed repair stage:
+                   bank SIGNOFF PASS, merge partition SIGNOFF PASS; the top
+                   failed slack, hold at FF -3.1 ps on ``rast_valid`` to
+                   ``accepted`` (the flow read +0.2 ps); stopped
+3         f32fa87  ``make signoff`` with the top's hold repair: @@START3@@
+========= ======== ==========================================================
+
+The bank's repair stage found 51 endpoints under its 10 ps hold margin,
+added 50 HB4xp67 delay cells, moved 21 cells, routed 155 nets again (router
+markers per pass 311, 83, 80, 1, 1, 0; 22.9 minutes) and read +29.5 ps at
+SS and +9.9 ps at FF after extraction. The top's stage found 4 endpoints
+under its 8 ps margin, added 4 hold buffers, routed 11 nets again (28, 25,
+25, 1, 1, 0; 23.1 minutes) and read +30.7 and +8.1 ps. The top's detailed
+route before it ended clean at pass 7 (4352, 944, 705, 17, 2, 2, 0; 37.2
+minutes).

@@ -55,3 +55,8 @@ top-3 364da6e,qfm_top,6_final (work build on release 3 partitions; 8 threads; to
 top-4 364da6e+grid,qfm_top,6_final (work build: single-cut rail stacks on top-3 synthesis and release 3 partitions; 4 threads; route clean at pass 7; IR 0.990% VDD 0.964% VSS),179.0,0.0,7.4,0,0,
 top-5 702fd8e,qfm_top,5_3_eco (work build: views with pin limits; placer and placement repair buffered partition nets: +1188 placement and 910 repair buffers; wire +4.4%; groute setup -3.9 ps; 59 pins over 288 ps; repair route DRT-1231 then 97 markers after the retry),-40.7,-40.7,30.0,0,97,
 top-6 e13b89e,qfm_top,6_final (work build on release 3 partitions: views with pin limits; partition nets out of early repairs; single-cut rail stacks; route clean at pass 7; repair stage reroutes nothing; sign-off --only 8 checks pass; IR 0.966% VDD 0.761% VSS),175.5,0.0,7.1,0,0,
+release 6 start 1 51af701,qfm_bank,6_final (drain-count RTL; sign-off slack FAIL: hold at FF on two scan hops of queue entry 0 after detailed route),11.1,0.0,-4.1,0,0,
+release 6 start 2 cbcc242,qfm_top,6_final (bank with routed repair stage; sign-off slack FAIL: hold at FF on rast_valid to accepted; flow read +0.2 ps),,,-3.1,0,0,
+release 6 f32fa87,qfm_bank,6_final (routed repair stage: 50 delay cells; 155 nets rerouted to 0 markers; signoff --release PASS),11.1,0.0,9.9,0,0,
+release 6 f32fa87,qfm_merge,6_final (figures of release 1.2; signoff --release PASS),13.8,0.0,5.4,0,0,
+release 6 f32fa87,qfm_top,6_final (routed repair stage: 4 hold buffers; route clean at pass 7; signoff --release PASS; IR 0.939% VDD 0.916% VSS),172.8,0.0,7.7,0,0,

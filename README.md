@@ -12,82 +12,48 @@ partition placed four times (`qfm_bank`) and a merge partition
 
 ## Status
 
-**Release 1.2** is commit e13b89e, and it is the signed-off release. In one
-clean `make signoff` of that commit (release run 5, 270 minutes, an
-empty build folder, an empty HOME and the locked limits beside the clone),
-every
-level of the frozen design and of the ECO read SIGNOFF PASS in `signoff run
---release`, and the scan shift, the chip-level scan simulation, the own
-target checks, the view limit check, flat timing of both designs and `make
-handoff` passed. The figures below come from that run unless another run is
-named. Later commits change documents and run records, and add analysis
-and readout targets (`make power-breakdown`, `clock-tree-corners`,
-`pin-limits-top`, `scripts/rail_stacks.py`, `scripts/group_slack.py`,
-`scripts/via_cuts.tcl`); they change no design or flow stage. The top's and
-the ECO top's moved figures (cell area, wire length, slacks, power, cell
-and endpoint counts) were then recorded into runs/signoff.csv with
-`signoff run ... --only ... --record` on release run 5's build; all of them
-had passed the record check of the release run, within its 2%.
+**Release 1.3** is commit f32fa87, and it is the signed-off release. Release
+run 6 built every level of that design and of the ECO in one build folder
+of a fresh clone (an empty HOME, the locked limits beside the clone, 4
+threads). The machine of release 1.2 was replaced and the bank's RTL
+changed, so nothing was taken from an earlier build. The run took three
+starts of `make signoff`, each reusing the stage databases whose inputs'
+content was unchanged, and the last, on commit f32fa87, @@OWNRESULT@@
+Every level of the frozen design and of the ECO read SIGNOFF PASS in
+`signoff run --release`. The figures below come from that run unless
+another run is named (`runs/release.rst`, section 7). Later commits change
+documents and run records only.
 
-Release 1.2 changes the top and the views of every level from release 1.1
-(commit 3c9d25c). The RTL, the bank and merge layouts and the merge ECO do
-not change: their layouts and sign-off figures read those of release run 4.
+Release 1.3 changes the bank's RTL and the routed repair of the bank and
+the top, and adds checks. The merge partition and its ECO read the figures
+of release 1.2.
 
-- Every timing view of every level and corner, the hand-off and ECO views
-  included, carries its pin limits: `max_transition` on each input (the
-  smallest limit of the cell pins that it drives) and `max_capacitance` on
-  each output (its driver's limit less the level's own wire and pin load),
-  written by `flow/pnr/pin_limits.tcl` with the views. `make
-  check-view-limits` and `make handoff` check every view against the netlist,
-  SPEF and Liberty text (`scripts/check_view_limits.py`, in CI as `make
-  view-limits-selftest`), and the check fails on a view with one limit
-  removed or changed. The top's design-wide slew limit is removed: the
-  flow's repairs and sign-off hold the partition pins by the views (sign-off
-  fails on that pin when one view limit is lowered). W6, W9,
-  `runs/view_limits.rst`.
-- The top's rail via stacks under the M7 straps take one cut on each layer:
-  the detailed route ended clean at pass 7 with 2 markers after pass 5, none
-  at a stack, and the repair stage rerouted nothing (22 markers after pass 5
-  and clean at pass 14 in release run 4). The top's drop is 0.966% VDD and
-  0.761% VSS, 2.167% and 1.950% with the bank. The most loaded stack carries
-  60.3 uA and adds 46.6 ohm; the kit gives no current limit and no
-  electromigration check is run. W8, `runs/top_markers.rst`,
-  `runs/top_power_grid.rst`.
-- Nets whose loads are all partition pins stay out of the top's two early
-  repairs, which judged them on the straight-line estimate; the repair
-  after the clock tree holds them. A pin without access point (DRT-1231) in
-  the routed repair stage's route now takes its net off and routes again.
-  W9.
-- The power of every level by part (`make power-breakdown`, integration
-  notes 5.3, `runs/power_breakdown.rst`): the memories are 75.9% of the
-  block's 154.3 mW, the clock network 18.6% and combinational logic 4.0%.
-  W10.
-- The flat clock insertion at TT and FF (`make clock-tree-corners`) and the
-  ring_clk setup slack (`scripts/group_slack.py`) are read out of the
-  release run.
+- A drain pulse that met an eviction operation in B1 or B2 skipped that
+  operation's set, because its move-on, judged with the previous stamp
+  mask, counted as one of the drain's 64. The evictor now leaves that
+  move-on out of the count (specification, section 5.2). Two bank bench
+  cases and a restart in every bank in the top bench's `idle` run fail on
+  the earlier RTL and pass now. W11, `runs/drain_restart.rst`.
+- The bank repairs hold and slew on its routed database in a stage of its
+  own (`make eco-bank`, 10 ps hold margin): after the detailed route its
+  first sign-off read -4.1 ps of hold at FF on two scan hops. The stage
+  added 50 delay cells and rerouted 155 nets to zero router markers. The
+  top's routed repair stage now repairs hold 8 ps clear as well: its first
+  sign-off read -3.1 ps at FF on `rast_valid` to `accepted`, where the
+  flow's two-corner session read +0.2 ps. It added 4 hold buffers.
+- `make signoff` runs the four-state Icarus simulation on the frozen and on
+  the patched ECO sources (`make xcheck`, `xcheck-eco`), and CI runs it with
+  a self-test that must fail. The floorplan check holds utilization to 55%
+  (bank) and 52% (merge) within one point on the scan-stitched database,
+  with a self-test in CI on a bank core 4% taller.
+- The bank's synthesized netlist grew by 401 cells. The outline derived at
+  RTL freeze is kept, at 54.95% after scan (specification, section 14.1).
 
 | Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
 |---|---|---|---|---|---|---|---|
-| `qfm_bank` | SIGNOFF PASS, 28 checks | +20.0 ps | +6.1 ps | +27.0 ps | 1.20% / 1.19% | 34.3 mW | 21,932 / 23,406 |
-| `qfm_merge` | SIGNOFF PASS, 28 checks | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
-| `qfm_top` | SIGNOFF PASS, 30 checks | +175.5 ps | +7.1 ps | +26.4 ps | 0.97% / 0.76% | 154.3 mW | 3,674 / 8,424 |
-| `qfm_merge_eco` | SIGNOFF PASS, 30 checks | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
-| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +175.4 ps | +7.1 ps | +26.4 ps | 0.97% / 0.76% | 154.3 mW | 3,674 / 8,424 |
+@@ROWS@@
 
-Own checks of the same run, which `make signoff` ended with exit code 0:
-every view of every level and corner, the ECO partition's too, passed the
-view limit check (512, 1,618 and 518 ports). The scan shift simulation
-passed through every chain of the final databases of all three levels, and
-its protocol check failed as intended on a 1250 ps clock. The chip-level
-scan simulation passed on the frozen and the ECO design with all 23 outputs
-held, and failed chain 5 alone on a broken link. Every own target check
-passed (utilization 54.42% and 52.83% after scan, SLVT 16.50%, 3.58% and
-7.83%, channels, clock trees with the flat clk insertion 453.7 ps and skew
-62.8 ps at SS, IR drop in sum 2.167% VDD and 1.950% VSS). Flat timing passed all 16
-items, frozen and ECO (setup +82.1 ps func SS and hold +5.4 ps func FF in
-both). `make handoff` checked the limits of every copied view (12 views)
-and wrote every folder. The
-release record is `runs/release.rst`, section 6.
+@@OWNTEXT@@
 
 Closed in the closure pass:
 
@@ -142,13 +108,26 @@ Open and known weaknesses:
   section 10).
 - No electromigration check runs on any level: the kit gives no current
   limit for its vias or wires. The top's most loaded single-cut rail stack
-  carries 60.3 uA at the workload (`runs/top_power_grid.rst`, section 6).
+  carries 66.8 uA (VSS) at the workload in release run 6
+  (`scripts/rail_stacks.py`; method in `runs/top_power_grid.rst`, section 6).
 - The views' limits are the first cell pins' own (320 ps on every input);
   they carry no fanout limit, and a chip that wants tighter partition edges
   must set them.
 - The routed repair stage's retry after a DRT-1231 was seen only on work
-  run top-5, whose route then ended on 97 markers on its new nets; release
-  run 5's repair stage had nothing to route (W9).
+  run top-5, whose route then ended on 97 markers on its new nets. In
+  release run 6 the bank's and the top's repair stages routed 155 and 11
+  nets without a DRT-1231, so no release has used the retry (W9).
+- The bank's clock slew at TT is 54.05 ps against the 60 ps limit (34.04 ps
+  in release 1.2), at `u_queue.entries[0].word[114]` on a leaf of queue
+  entry 0's gated clock, the branch whose late arrival gave the hold miss
+  that the bank's repair stage mends.
+- The drain tests cover a restart by the idle drain at the top and by
+  `ord_drain` at the bank; a restart by the hash-change drain is not tested
+  at the top (`runs/drain_restart.rst`, section 4). The pipeline model does
+  not check the design's own B2 writes (W12).
+- `make outline` on the current netlists gives a bank 0.43 um wider and
+  0.27 um taller and a die 1.08 by 0.27 um larger than the outline derived
+  at RTL freeze, which the layout keeps (specification, section 14.1).
 - The power breakdown rests on the memories' typical views and on the
   specification's stated 4 and 3 mW for each memory (38% of the block's
   power), and leaves out glitch power (`runs/power_breakdown.rst`).
