@@ -205,8 +205,8 @@ clk        merge, from the merge pin        253.0 ps   184.7 ps   147.5 ps   clo
                                                                              sign-off
 clk        ECO merge, from the merge pin    253.4 ps   184.9 ps   147.7 ps   clocks item, merge
                                                                              ECO sign-off
-clk        every register and memory of     453.7 ps   341.5 ps   279.6 ps   clock tree check of
-           the block, flat (33,167 clock                                     ``make targets`` (SS),
+clk        every register and memory of     454.2 ps   343.2 ps   281.7 ps   clock tree check of
+           the block, flat (33,171 clock                                     ``make targets`` (SS),
            pins)                                                             ``make
                                                                              clock-tree-corners``
 ========== ================================ ========== ========== ========== =======================
@@ -214,10 +214,10 @@ clk        every register and memory of     453.7 ps   341.5 ps   279.6 ps   clo
 The rows of the sign-off runs are the mean arrivals that their clocks items
 give at each corner. The flat figures come from the project's flat loader
 (``scripts/targets/load_levels.tcl``) on the release run's sign-off runs:
-at SS the clock tree check of ``make targets`` (skew 62.8 ps), and at TT
+at SS the clock tree check of ``make targets`` (skew 60.3 ps), and at TT
 and FF the same check run by ``make clock-tree-corners`` on the release
-build after the run (skew 57.5 and 54.5 ps), each
-over 33,167 clock pins; the specification's skew limit of 100 ps is set at
+build after the run (skew 52.9 and 50.0 ps), each
+over 33,171 clock pins; the specification's skew limit of 100 ps is set at
 SS.
 
 The chip's tree should balance ``clk`` against the flat figure at SS. In
@@ -226,10 +226,9 @@ release run 6 the top's clock stage balanced the tree to a target of
 stage (``FLW-0173`` in ``build/qfm_top/logs/4_1_cts.log``). After that stage
 the flow's own estimate puts the arrival at the partition clock pins
 between 220.4 ps (u_merge) and 240.6 ps (u_bank3) at SS
-(``build/qfm_top/reports/4_1_cts_summary.txt``). In release run 5 the top's
-Liberty view at SS (``build/qfm_top/qfm_top_slow.lib``) gave a minimum and
-maximum clock tree path on ``clk`` of 207.3 and 248.4 ps for the rising
-edge. These lie near the arrival at the partitions' clock pins and leave
+(``build/qfm_top/reports/4_1_cts_summary.txt``). The top's Liberty view at
+SS (``build/qfm_top/qfm_top_slow.lib``) gives a minimum and maximum clock
+tree path on ``clk`` of 225.7 and 240.2 ps for the rising edge. These lie near the arrival at the partitions' clock pins and leave
 out the partitions' own trees, so they are not a measure of the registers'
 insertion.
 
@@ -344,13 +343,13 @@ qfm_merge           1.5%    0.624%     0.625%     13.6 mW              merge sig
 qfm_top             1.5%    0.939%     0.916%     154.5 mW, whole      top sign-off
                                                   strip
 qfm_merge_eco       1.5%    0.624%     0.625%     13.6 mW              merge ECO sign-off
-qfm_top_eco         1.5%    0.965%     0.761%     154.3 mW, whole      top ECO sign-off
+qfm_top_eco         1.5%    0.938%     0.915%     154.5 mW, whole      top ECO sign-off
                                                   strip
-Top and bank        3%      2.167%     1.950%                          ir_drop check of
+Top and bank        3%      2.140%     2.105%                          ir_drop check of
                                                                        ``make targets``
-Top and merge       3%      1.590%     1.386%                          sum of the rows above
-ECO top and bank    3%      2.166%     1.950%                          sum of the rows above
-ECO top and merge   3%      1.589%     1.386%                          sum of the rows above
+Top and merge       3%      1.563%     1.541%                          sum of the rows above
+ECO top and bank    3%      2.139%     2.104%                          sum of the rows above
+ECO top and merge   3%      1.562%     1.540%                          sum of the rows above
 =================== ======= ========== ========== ==================== ========================
 
 Every level meets its share and every sum meets the 3%. The top's worst
@@ -375,7 +374,7 @@ grid and IR drop, section 2).
 
 The power of each level is broken down below on the same final database,
 parasitics and workload activity as the power item of its sign-off run in
-release run 5 (``make power-breakdown``; method and full tables in the run
+release run 6 (``make power-breakdown``; method and full tables in the run
 record Power breakdown of every level). Figures are in mW at TT. The clock
 network is the clock tree buffers (whose switching includes the clock
 wires and the clock pin capacitance of registers and gates), the clock
@@ -387,14 +386,14 @@ does.
 Part                        qfm_bank   qfm_merge  top, own   Whole top
                                                   cells
 =========================== ========== ========== ========== ============
-Clock tree buffers          2.977      2.094      1.550      15.551
-Clock gates                 0.004      0.015      0.000      0.030
-Register clock pins         2.536      2.266      0.747      13.157
-Registers, rest             0.350      0.686      0.156      2.244
-Combinational logic         0.971      1.110      1.106      6.099
-Memories, Liberty           13.453     4.448      \-         58.261
+Clock tree buffers          2.979      2.094      1.621      15.630
+Clock gates                 0.004      0.015      0.000      0.029
+Register clock pins         2.537      2.266      0.747      13.161
+Registers, rest             0.349      0.686      0.155      2.237
+Combinational logic         0.992      1.110      1.081      6.159
+Memories, Liberty           13.452     4.448      \-         58.256
 Memories, stated macro_mw   14.000     3.000      \-         59.000
-Total                       34.291     13.619     3.558      154.342
+Total                       34.312     13.619     3.604      154.473
 =========================== ========== ========== ========== ============
 
 The standard cells' leakage at TT is small beside the memories' (2.19 mW in
@@ -404,9 +403,9 @@ cell counts.
 =========== ======================= ======================= ======================= =======================
 Class       qfm_bank                qfm_merge               top, own cells          Whole top
 =========== ======================= ======================= ======================= =======================
-R           11,272 cells, 0.0010    13,912 cells, 0.0011    4,791 cells, 0.0012     63,791 cells, 0.0063
-L           8,272 cells, 0.0231     15,057 cells, 0.0444    2,973 cells, 0.0077     51,118 cells, 0.1445
-SL          3,862 cells, 0.0424     1,076 cells, 0.0117     660 cells, 0.0100       17,184 cells, 0.1913
+R           11,393 cells, 0.0010    13,912 cells, 0.0011    4,810 cells, 0.0012     64,294 cells, 0.0063
+L           8,625 cells, 0.0234     15,057 cells, 0.0444    2,980 cells, 0.0077     52,537 cells, 0.1457
+SL          3,700 cells, 0.0433     1,076 cells, 0.0117     648 cells, 0.0090       16,524 cells, 0.1939
 =========== ======================= ======================= ======================= =======================
 
 The three largest parts that a power recovery could reduce, for the whole
@@ -419,16 +418,16 @@ top:
    low-power mode, would reduce it. The stated 59.0 mW (38.2%) is the
    specification's estimate for memories with no power model, a constant
    that only real memory views can replace.
-2. The clock network, 28.7 mW (18.6%): tree buffers 15.6 mW, register clock
-   pins 13.2 mW. The 33,311 registers have 78 clock gates, and registers
+2. The clock network, 28.8 mW (18.7%): tree buffers 15.6 mW, register clock
+   pins 13.2 mW. The 33,315 registers have 78 clock gates, and registers
    with an enable recirculate through a mux instead. Gating the wide
    pipeline and candidate registers by their enables would remove both the
    tree's switching below the gates and the clock pin power of idle
    registers.
-3. Combinational logic, 6.1 mW (4.0%), mostly switching (3.9 mW). Holding
+3. Combinational logic, 6.2 mW (4.0%), mostly switching (3.9 mW). Holding
    the wide candidate and quad buses still while their valid is low would
    reduce it. Leakage is not a target at TT; at SS it is about seven times
-   larger, and 56% of the standard cells' leakage lies in the 13% of cells
+   larger, and 56% of the standard cells' leakage lies in the 12% of cells
    that are SL.
 
 6. Port budgets
@@ -439,7 +438,7 @@ registers. The constraints place it on the register clock pin nearest that
 mean, which each hand-off SDC names with ``-reference_pin``. The
 constraints drive every input with a BUFx4_ASAP7_75t_R and load every
 output with 10 fF. The top's budgets are listed below, from the budget
-table of release run 5 (``build/handoff/qfm_top/qfm_top.budgets.txt``) and
+table of release run 6 (``build/handoff/qfm_top/qfm_top.budgets.txt``) and
 the committed constraints. In the shift mode every port gets 2.0 ns.
 
 ====================================== ========= ========= ================================
@@ -467,7 +466,7 @@ func and 3.5 ns in shift) and the outside 65%, so one bank constraint set
 holds in all four placements. The merge partition's ``disp_`` ports face the
 die edge and get the top's 560 ps plus 60 ps for the top's port buffer and
 wire (620 ps in func and 2.06 ns in shift). These partition figures are
-those of release run 5's budget tables of the bank and the merge partition
+those of release run 6's budget tables of the bank and the merge partition
 (section 9).
 
 7. Scan and test
@@ -523,8 +522,8 @@ pattern through all 23 chains from the top's ports at the lengths above and
 checks that every held ``scan_out`` bit stays 0 while ``test_mode`` is 0 and
 every ``scan_in`` bit toggles. ``make chip-scan-fault`` runs it again with
 one partition link moved to another net and passes only when that chain
-fails. In release run 5 both designs passed with all 23 outputs held (about
-6.5 to 7 minutes of simulation each at 0.56 GB), and the broken link failed chain 5
+fails. In release run 6 both designs passed with all 23 outputs held (about
+8.5 minutes of simulation each at 0.56 GB), and the broken link failed chain 5
 alone: ``SCAN fault chain 5 u_bank1 chain 1 ... FAIL (260 of 1894 bits
 wrong)``.
 
@@ -664,7 +663,7 @@ handoff`` in a fresh clone builds every level from the RTL. ``make signoff``
 runs ``make handoff`` after the sign-off runs and the project's own checks,
 so a release run writes the views of the databases that it signs off.
 
-In release run 5, ``make handoff`` wrote the ten files of section 9.1 in
+In release run 6, ``make handoff`` wrote the ten files of section 9.1 in
 each of ``build/handoff/qfm_bank``, ``build/handoff/qfm_merge``,
 ``build/handoff/qfm_top`` and ``build/handoff/eco/qfm_merge``, checked the
 pin limits of the three views in each folder (12 views, every one passing),
@@ -718,14 +717,22 @@ Check                     Result
 ``chip-scan-eco``,        the top's ports and every scan output held at 0 while
 ``chip-scan-fault``       ``test_mode`` is 0; the broken link failed chain 5 alone
                           (section 7.1)
-``make targets``          every check PASS: SLVT 16.50% (bank), 3.58% (merge) and 8.15%
-                          (top), utilization after scan 54.42% and 52.83%, widest
+``make xcheck``,          XCHECK PASS on the frozen and on the patched ECO sources
+``xcheck-eco``
+view limits               every view of every level and corner passed (512, 1,618 and
+                          518 ports), ``make check-view-limits``
+floorplan                 CHECK PASS on the merge partition (utilization 52.8%, plan 51
+                          to 53%) and on the top, ``make check-floorplan-merge`` and
+                          ``check-floorplan-top``
+``make targets``          every check PASS: SLVT 15.60% (bank), 3.58% (merge) and 7.68%
+                          (top), utilization after scan 54.95% and 52.83%, widest
                           channel 10.014 um, clock trees (section 3.2), IR drop in sum
-                          2.116% (VDD) and 1.949% (VSS)
+                          2.140% (VDD) and 2.105% (VSS)
 ``make flat-timing``      8 of 8 items PASS, setup and hold at SS and FF in func and
-                          shift, worst setup +82.1 ps (func, SS, inside u_bank0's B2
-                          stage), worst hold +5.4 ps (func and shift, FF)
-``make eco-flat-timing``  8 of 8 items PASS on the ECO design, worst setup +82.1 ps
+                          shift, worst setup +11.1 ps (func, SS, inside u_bank0,
+                          ``forward_b4[2]`` to ``stamp_table[47][7]``), worst hold
+                          +5.4 ps (func and shift, FF)
+``make eco-flat-timing``  8 of 8 items PASS on the ECO design, worst setup +11.1 ps
                           (func, SS), worst hold +5.4 ps (func and shift, FF)
 ``make handoff``          ten views of each level and of the ECO partition in
                           ``build/handoff`` (section 9.2)
@@ -912,5 +919,5 @@ The weaknesses below stay in the design and concern the chip.
   both routes ended clean.
 - The power breakdown (section 5.3) rests on the memories' typical views
   and on the specification's stated 4 and 3 mW for each memory, which were
-  38% of the block's power in release run 5. The activity comes from a run
+  38% of the block's power in release run 6. The activity comes from a run
   without cell delays, so glitch power is left out.

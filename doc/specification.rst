@@ -22,8 +22,9 @@ partial quad per cycle. Configuration and status use an 8-bit register ring
 on its own clock ``ring_clk``. The block is built as three levels.
 
 The levels are listed below with their instances and planned sizes. The
-cell counts are the standard cells of each instance from the synthesis of
-the frozen RTL (84f769a), before scan, repair and the clock tree. They
+cell counts are the standard cells of each instance from synthesis, before
+scan, repair and the clock tree, of the frozen RTL (84f769a) for the top and
+the merge partition and of the current RTL for the bank (section 14.1). They
 replace the first estimates of 10,000 cells for the top and 20,000 for the
 bank. The top is smaller because its units are small and the candidate
 buses pass through it. No logic is added to reach a size.
@@ -32,9 +33,9 @@ buses pass through it. No logic is added to reach a size.
 Level      Instances            Cells     Macros per instance
 ========== ==================== ========= ======================================
 qfm_top    one                  3,661     none of its own
-qfm_bank   u_bank0 to u_bank3   21,932    2 fakeregfile_64x64, 2 fakeram_256x64
+qfm_bank   u_bank0 to u_bank3   22,333    2 fakeregfile_64x64, 2 fakeram_256x64
 qfm_merge  u_merge              24,049    1 fakeregfile_128x64
-Block      every instance       115,438   17
+Block      every instance       117,042   17
 ========== ==================== ========= ======================================
 
 1.1 Data flow
@@ -1034,7 +1035,7 @@ a review or a failing test. Two changes followed. The top gates the
 partitions' scan outputs with ``test_mode`` (section 12.4), which moves no
 partition's netlist. The bank's evictor leaves out of a drain's count the
 move-on of an operation judged with the previous stamp mask (section 5.2),
-which moves the bank's synthesized netlist by 401 cells, to 22,337. At the
+which moves the bank's synthesized netlist by 401 cells, to 22,333. At the
 kept outline the bank reads 54.95% after scan, inside its one-point band, so
 the outline stands. ``make outline`` on the current netlists gives 96.12 by
 104.76 um (bank), 105.732 by 104.76 um (merge partition) and 531.36 by 132.84

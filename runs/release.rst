@@ -38,11 +38,12 @@ release 5 e13b89e  270 minutes   release 1.2: pin limits in every view, the top'
                                  without the partition nets; every
                                  configuration SIGNOFF PASS; own checks,
                                  view limits and hand-off pass (section 6)
-release 6 f32fa87  @@RUNTIME@@   release 1.3: the bank's drain count, hold
+release 6 f32fa87  174 minutes   release 1.3: the bank's drain count, hold
                                  repair on the routed bank and top, four-state
                                  simulation in make signoff; built in one
                                  build folder over three starts (section 7);
-                                 @@RESULT@@
+                                 every configuration SIGNOFF PASS; own
+                                 checks and hand-off pass
 ========= ======== ============= ==============================================
 
 2. Release 1 and what it changed
@@ -483,7 +484,9 @@ flow      d5b82fe  synthesis, placement and routing of both partitions; the
                    bank SIGNOFF PASS, merge partition SIGNOFF PASS; the top
                    failed slack, hold at FF -3.1 ps on ``rast_valid`` to
                    ``accepted`` (the flow read +0.2 ps); stopped
-3         f32fa87  ``make signoff`` with the top's hold repair: @@START3@@
+3         f32fa87  ``make signoff`` with the top's hold repair: exit
+                   code 0 after 174 minutes, every configuration
+                   SIGNOFF PASS, own checks and hand-off pass
 ========= ======== ==========================================================
 
 The bank's repair stage found 51 endpoints under its 10 ps hold margin,
@@ -494,3 +497,77 @@ under its 8 ps margin, added 4 hold buffers, routed 11 nets again (28, 25,
 25, 1, 1, 0; 23.1 minutes) and read +30.7 and +8.1 ps. The top's detailed
 route before it ended clean at pass 7 (4352, 944, 705, 17, 2, 2, 0; 37.2
 minutes).
+
+The third start ended as below. Its verdicts were these.
+
+.. code-block:: text
+
+   SIGNOFF PASS qfm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qfm_merge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qfm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The merge partition and the merge ECO read every figure of release 5. The
+record check passed on all five against the rows of runs/signoff.csv that
+release 5 left, the bank's synthesized cells at 22,333 against 21,932
+(within 439). The figures that moved are listed below.
+
+=============================== ======================= =======================
+Figure                          Release 5               Release 6
+=============================== ======================= =======================
+Bank func setup, SS             +20.0 ps                +11.1 ps
+Bank func hold, FF / SS         +6.1 / +27.0 ps         +9.9 / +29.5 ps
+Bank cells synthesized / placed 21,932 / 23,406         22,333 / 23,718
+Bank clock slew, TT             34.04 ps                54.05 ps
+Bank power, workload            34.29 mW                34.31 mW
+Top func setup, SS              +175.5 ps               +172.8 ps
+Top func hold, FF / SS          +7.1 / +26.4 ps         +7.7 / +30.7 ps
+Top shift setup, SS             +998.7 ps               +1024.4 ps
+Top ring_clk setup / hold       +2343.4 / +11.9 ps      +2346.2 / +9.1 ps
+Top cells placed, cell area     8,424, 1,353.5 um2      8,438, 1,356.7 um2
+Top wire length                 299,978 um              297,643 um
+Top clock slew, TT              23.85 ps                22.74 ps
+Top mean clk arrival, SS/TT/FF  455.4/338.9/274.4 ps    450.5/335.8/272.5 ps
+Top IR drop VDD / VSS           0.966% / 0.761%         0.939% / 0.916%
+Top power, workload             154.3 mW                154.5 mW
+Top worst slew, SS              249.6 ps                283.3 ps (wire1259/A)
+Most loaded rail stack          60.3 uA (VDD)           66.8 uA (VSS)
+Flat clk insertion, TT / FF     341.5 / 279.6 ps        343.2 / 281.7 ps
+=============================== ======================= =======================
+
+Own checks of the same start, from ``build/signoff_logs/own.log``:
+
+.. code-block:: text
+
+   XCHECK PASS (frozen sources), XCHECK PASS (patched ECO sources)
+   VIEW LIMITS PASS on the slow, typical and fast views of qfm_bank (512 of 512 ports),
+     qfm_merge and the ECO qfm_merge (1618 of 1618) and qfm_top (518 of 518)
+   SCAN PASS (scan-shift, every chain of the three levels' final databases;
+     its protocol check fails as intended on a 1250 ps clock)
+   SCAN PASS chip frozen: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN PASS chip eco: 23 chains from the top's ports, scan_out bits 7fffff held at test_mode 0
+   SCAN PASS chip fault: chain 5 fails alone with u_bank1/scan_in[1] on the net of u_bank1/scan_in[0]
+   CHECK PASS floorplan qfm_merge (utilization 52.8%, plan 51 to 53%) and qfm_top
+   PASS slvt_share qfm_bank: 15.60%, qfm_merge: 3.58%, qfm_top: 7.68% SLVT (at most 25%)
+   PASS utilization qfm_bank: 54.95%, qfm_merge: 52.83% (target 55% and 52%, within 1 point)
+   PASS clock_tree qfm_top skew: 60.3 ps, insertion: 454.2 ps over 33171 clock pins at SS
+   PASS ir_drop VDD: 2.140% (top 0.939%, partition 1.201%); VSS: 2.105% (top 0.916%, partition 1.189%)
+   PASS flat_timing qfm_top func SS setup: worst slack 0.0111 ns (u_bank0 forward_b4[2] to stamp_table[47][7])
+   PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+   PASS flat_timing qfm_top shift SS setup: worst slack 1.0244 ns
+   ECO: PASS flat_timing qfm_top func SS setup: worst slack 0.0111 ns
+   ECO: PASS flat_timing qfm_top func FF hold: worst slack 0.0054 ns
+
+After the run, on its build: ``make clock-tree-corners`` read the flat
+``clk`` insertion at 343.2 ps (skew 52.9 ps) at TT and 281.7 ps (skew 50.0
+ps) at FF; ``scripts/group_slack.py`` read the ring_clk group at +2346.2 ps
+setup at SS and +9.1 ps hold at FF; ``scripts/rail_stacks.py`` read the most
+loaded single-cut stack at 66.8 uA (VSS) and 50.9 uA (VDD); and ``make
+power-breakdown`` added up to each level's power item (whole top 154.473
+mW: memories 75.9%, clock network 18.7%, combinational logic 4.0%).
+
+``make handoff`` wrote the views of each level and of the ECO partition
+(budget tables of 17, 34, 27 and 34 rows), checked the pin limits of the
+12 copied views, and copied the ECO partition's routed database (ODB and
+DEF) and the top GDS with the ECO partition.

@@ -18,8 +18,8 @@ of a fresh clone (an empty HOME, the locked limits beside the clone, 4
 threads). The machine of release 1.2 was replaced and the bank's RTL
 changed, so nothing was taken from an earlier build. The run took three
 starts of `make signoff`, each reusing the stage databases whose inputs'
-content was unchanged, and the last, on commit f32fa87, @@OWNRESULT@@
-Every level of the frozen design and of the ECO read SIGNOFF PASS in
+content was unchanged, and the last, on commit f32fa87, ended with exit
+code 0 after 174 minutes. Every level of the frozen design and of the ECO read SIGNOFF PASS in
 `signoff run --release`. The figures below come from that run unless
 another run is named (`runs/release.rst`, section 7). Later commits change
 documents and run records only.
@@ -51,9 +51,27 @@ of release 1.2.
 
 | Level | Verdict, `--release` | Setup, func SS | Hold, func FF | Hold, func SS | IR drop VDD / VSS | Power, workload | Cells synthesized / placed |
 |---|---|---|---|---|---|---|---|
-@@ROWS@@
+| `qfm_bank` | SIGNOFF PASS, 28 checks | +11.1 ps | +9.9 ps | +29.5 ps | 1.20% / 1.19% | 34.3 mW | 22,333 / 23,718 |
+| `qfm_merge` | SIGNOFF PASS, 28 checks | +13.8 ps | +5.4 ps | +22.1 ps | 0.62% / 0.63% | 13.6 mW | 24,049 / 30,045 |
+| `qfm_top` | SIGNOFF PASS, 30 checks | +172.8 ps | +7.7 ps | +30.7 ps | 0.94% / 0.92% | 154.5 mW | 3,674 / 8,438 |
+| `qfm_merge_eco` | SIGNOFF PASS, 30 checks | +12.9 ps | +5.4 ps | +20.9 ps | 0.62% / 0.63% | 13.6 mW | 23,815 / 30,047 |
+| `qfm_top_eco` | SIGNOFF PASS, 31 checks | +172.8 ps | +7.7 ps | +30.7 ps | 0.94% / 0.92% | 154.5 mW | 3,674 / 8,438 |
 
-@@OWNTEXT@@
+Own checks of the same run: the four-state simulation passed on the frozen
+and on the patched ECO sources. Every view of every level and corner, the
+ECO partition's too, passed the view limit check (512, 1,618 and 518
+ports). The scan shift simulation passed through every chain of the final
+databases of all three levels, and its protocol check failed as intended on
+a 1250 ps clock. The chip-level scan simulation passed on the frozen and the
+ECO design with all 23 outputs held, and failed chain 5 alone on a broken
+link. The floorplan checks passed (merge partition 52.8%, plan 51 to 53%).
+Every own target check passed (utilization 54.95% and 52.83% after scan,
+SLVT 15.60%, 3.58% and 7.68%, widest channel 10.014 um, the flat clk
+insertion 454.2 ps and skew 60.3 ps at SS, IR drop in sum 2.140% VDD and
+2.105% VSS). Flat timing passed all 16 items, frozen and ECO (func SS setup
++11.1 ps inside u_bank0, func FF hold +5.4 ps). `make handoff` checked the limits of every copied view (12 views) and
+wrote every folder (budget tables of 17, 34, 27 and 34 rows). The release
+record is `runs/release.rst`, section 7.
 
 Closed in the closure pass:
 
@@ -63,8 +81,7 @@ Closed in the closure pass:
   partition at 52.83% after scan stitching (`runs/closure_partitions.rst`).
 - The merge partition's growth: scan chains stay on one gated clock, which
   took its hold cells from 9,685 to 2,682 and its placed cells from 37,034
-  to 30,045 (`runs/partition_growth.rst`). The bank's clock slew is 34.04 ps
-  at TT against 60 ps.
+  to 30,045 (`runs/partition_growth.rst`).
 - The top's power grid (M8 and M9 mostly metal, M7 at the partitions' pitch
   over them, cut pitch on every via array, feed points under the bump pads)
   and its DRC (`runs/top_power_grid.rst`).
@@ -137,27 +154,27 @@ Open and known weaknesses:
 ## Targets and results
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5%
-OCV, from `signoff` in release run 5 (commit e13b89e). Figures near the memories rest on
+OCV, from `signoff` in release run 6 (commit f32fa87). Figures near the memories rest on
 their typical-only views and are estimates.
 
 | Target | Limit | Frozen design | ECO | Check |
 |---|---|---|---|---|
-| Core clock | 1.25 ns | bank +20.0 ps, merge +13.8 ps, top +175.5 ps; flat +82.1 ps | merge +12.9 ps, top +175.4 ps; flat +82.1 ps | `signoff` slack, func SS |
-| Hold | 0 | bank +6.1 ps, merge +5.4 ps, top +7.1 ps; flat +5.4 ps | merge +5.4 ps, top +7.1 ps; flat +5.4 ps | `signoff` slack, func FF |
+| Core clock | 1.25 ns | bank +11.1 ps, merge +13.8 ps, top +172.8 ps; flat +11.1 ps | merge +12.9 ps, top +172.8 ps; flat +11.1 ps | `signoff` slack, func SS |
+| Hold | 0 | bank +9.9 ps, merge +5.4 ps, top +7.7 ps; flat +5.4 ps | merge +5.4 ps, top +7.7 ps; flat +5.4 ps | `signoff` slack, func FF |
 | Input rate | at least 99% | 100% | 100% | bench run `workload` |
 | Owner lookup | at most 6 cycles | 5 cycles | 5 cycles | bench run `workload` |
 | Die area | 69,600 to 71,000 um2 | 70,299 um2 (530.28 x 132.57 um) | same outline | `signoff` placement, goals |
-| Utilization after scan | 55% bank, 52% merge, within 1 point | 54.42%, 52.83% | outline and cells kept | `make targets` |
-| Clock slew | 60 ps | bank 34.04 ps, merge 41.68 ps, top 23.85 ps | merge 41.68 ps | `signoff` clocks, TT |
-| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.97% (VDD); top and bank 2.17% (VDD), 1.95% (VSS) | merge 0.62%, top 0.97% | `signoff` ir, `make targets` |
+| Utilization after scan | 55% bank, 52% merge, within 1 point | 54.95%, 52.83% | outline and cells kept | `make targets` |
+| Clock slew | 60 ps | bank 54.05 ps, merge 41.68 ps, top 22.74 ps | merge 41.68 ps | `signoff` clocks, TT |
+| Static IR drop | 1.5% per level, 3% in sum | bank 1.20%, merge 0.62%, top 0.94% (VDD); top and bank 2.14% (VDD), 2.11% (VSS) | merge 0.62%, top 0.94% | `signoff` ir, `make targets` |
 | ECO share | under 3% of instances | | 2 cells added of 30,045 (0.0067%) | `signoff` goals |
 | DRC, LVS, routing | clean | clean at every level | clean | `signoff` drc, lvs, routing |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power only | 0 nets above M6 in the partitions, 0 above M7 at the top, 0 signal nets on M8 and M9 | same | `signoff` routing |
-| SLVT share | at most 25% of cells at every level | bank 16.50%, merge 3.58%, top 7.83% | not measured on the ECO database (2 cells added) | `make targets` |
+| SLVT share | at most 25% of cells at every level | bank 15.60%, merge 3.58%, top 7.68% | not measured on the ECO database (2 cells added) | `make targets` |
 | Channels between partitions | at most 12 um | widest 10.014 um (u_merge to u_bank2) | same placement | `make targets` |
-| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +998.7 ps top at SS; hold +6.1, +5.4, +7.1 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
-| Ring clock | 5 ns (200 MHz), asynchronous | setup +2343.4 ps at SS (`ring_in_valid` to `ring_out_data[0]`), hold +11.9 ps at FF (`ring_cfg_word[11]` to `ring_cfg_word[5]`), path group ring_clk of the top's sign-off (`scripts/group_slack.py`) | same | `signoff` slack, top |
-| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +175.5 ps (`disp_ready` into `u_merge`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
+| Scan shift clock | 10 ns (100 MHz) | setup +3082.5 ps bank, +3076.2 ps merge, +1024.4 ps top at SS; hold +9.9, +5.4, +7.7 ps at FF | merge +3075.4 ps, +5.4 ps | `signoff` slack, shift mode |
+| Ring clock | 5 ns (200 MHz), asynchronous | setup +2346.2 ps at SS (`ring_in_valid` to `ring_out_data[0]`), hold +9.1 ps at FF (`u_ring.packet[9]` to `ring_status_word[33]`), path group ring_clk of the top's sign-off (`scripts/group_slack.py`) | same | `signoff` slack, top |
+| Port budgets | rast 500 ps, disp 560 ps, exp 680 ps, ring 2.0 ns; 2.0 ns in shift | every input and output delay holds at SS, TT and FF in both modes at every level; worst port path +172.8 ps (`exp_req_valid` to `own_req_valid`, top) | sdc and slack pass in both ECO runs | `signoff` sdc, slack |
 
 ## Use
 
