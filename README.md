@@ -16,11 +16,11 @@ partition placed four times (`qfm_bank`) and a merge partition
 run 6 built every level of that design and of the ECO in one build folder
 of a fresh clone (an empty HOME, the locked limits beside the clone, 4
 threads). The machine of release 1.2 was replaced and the bank's RTL
-changed, so nothing was taken from an earlier build. The run took three
-starts of `make signoff`, each reusing the stage databases whose inputs'
-content was unchanged, and the last, on commit f32fa87, ended with exit
-code 0 after 174 minutes. Every level of the frozen design and of the ECO read SIGNOFF PASS in
-`signoff run --release`. The figures below come from that run unless
+changed, so nothing was taken from an earlier build. The run took a start
+of the flow and three starts of `make signoff`, each reusing the stage
+databases whose inputs' content was unchanged. The last, on commit
+f32fa87, ended with exit code 0 after 174 minutes, and every level of the
+frozen design and of the ECO read SIGNOFF PASS in `signoff run --release`. The figures below come from that run unless
 another run is named (`runs/release.rst`, section 7). Later commits change
 documents and run records only.
 
@@ -69,9 +69,10 @@ Every own target check passed (utilization 54.95% and 52.83% after scan,
 SLVT 15.60%, 3.58% and 7.68%, widest channel 10.014 um, the flat clk
 insertion 454.2 ps and skew 60.3 ps at SS, IR drop in sum 2.140% VDD and
 2.105% VSS). Flat timing passed all 16 items, frozen and ECO (func SS setup
-+11.1 ps inside u_bank0, func FF hold +5.4 ps). `make handoff` checked the limits of every copied view (12 views) and
-wrote every folder (budget tables of 17, 34, 27 and 34 rows). The release
-record is `runs/release.rst`, section 7.
++11.1 ps inside u_bank0, func FF hold +5.4 ps). `make handoff` checked the
+limits of every copied view (12 views) and wrote every folder (budget
+tables of 17, 34, 27 and 34 rows). The release record is
+`runs/release.rst`, section 7.
 
 Closed in the closure pass:
 
