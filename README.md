@@ -149,6 +149,10 @@ Open and known weaknesses:
 - The power breakdown rests on the memories' typical views and on the
   specification's stated 4 and 3 mW for each memory (38% of the block's
   power), and leaves out glitch power (`runs/power_breakdown.rst`).
+- The comment above `epoch_tick` in `rtl/qfm_order.sv` says the epoch
+  timer is stopped while the age evictor is off; the timer counts on and
+  only its advance is masked (specification, section 5.2). It is left for
+  the next RTL change, since editing it moves the frozen sources.
 - The chip-level scan simulation has no delays, runs every Vt on RVT
   models and compares no capture: it shows shift alone.
 
