@@ -191,16 +191,18 @@ W10   minor     The integration notes gave one power figure  Power of every leve
                 per level, with nothing to plan a power      sign-off run's inputs and activity, with     5's sign-off runs; each level's parts add
                 recovery on.                                 leakage by threshold voltage class.          up to its power item
                                                                                                           (runs/power_breakdown.rst).
-W11   medium    A drain pulse that met an eviction           The move-on of an operation that is in B1    Bank bench ``make age-bench``, cases
-                operation in B1 or B2 skipped that           or B2, or is issued, when the bank records   ``drain_restart`` (10 pulse timings of a
-                operation's set. Judged with the previous    the drain is not counted, so the sweep       restart) and ``drain_sweep`` (24 timings
-                stamp mask, its move-on counted as one of    visits that set again before the drain       of a first drain while the evictor
-                the drain's 64. A resident could then stay   ends (specification 5.2).                    sweeps), and run ``idle`` (a restart in
-                after an idle drain or a restart until                                                    each bank). On the earlier RTL they fail
-                later input, and a fold change with the                                                   in 2 of 10, 16 of 24 and 3 of 4; now
-                evictor on waited for the 1024-cycle                                                      all pass, the residents gone 719 and 389
-                repeat of its pulse.                                                                      cycles after the pulse at worst (bound
-                                                                                                          964) (runs/drain_restart.rst).
+W11   medium    A drain pulse that met an eviction           The move-on of an operation that is in B1 or Bank bench ``make age-bench``, cases
+                operation in B1 or B2 skipped that           B2, or is issued, when the bank records the  ``drain_restart`` (10 pulse timings of a
+                operation's set. Judged with the previous    drain is not counted, so the sweep visits    restart) and ``drain_sweep`` (24 timings
+                stamp mask, its move-on counted as one of    that set again before the drain ends         of a first drain while the evictor
+                the drain's 64. A resident could then stay   (specification 5.2). Open: on a restart,     sweeps), and run ``idle`` (a restart in
+                after an idle drain or a restart until       that operation judges with the mask of the   each bank). On the earlier RTL they fail
+                later input, and a fold change with the      drain being restarted and can evict, as a    in 2 of 10, 16 of 24 and 3 of 4; now
+                evictor on waited for the 1024-cycle         single, a resident inserted with the new     all pass, the residents gone 719 and 389
+                repeat of its pulse.                         drain epoch in the first two cycles after    cycles after the pulse at worst (bound
+                                                             the pulse. Nothing is lost, doubled or       964) (runs/drain_restart.rst).
+                                                             reordered, and specification 5.2 states the
+                                                             case. No bench case checks it.
 W12   minor     The pipeline model writes valid bits,        Not changed. The models document states      Run ``hazards`` and the bank bench, at
                 pointer and stamps as an operation leaves    the limit (section 3.2).                     the ports only.
                 B3 and forwards them. The design writes

@@ -376,7 +376,9 @@ and receivers in one cycle, and the model confirms that this is needed.
 Each point below was decided for the models or found while writing them. The
 specification states points 3, 5, 7, 8, 12 and 13. In points 2, 6, 9, 10, 11
 and 14 the model and the design differ, and the specification states what the
-design does. The specification implies points 1 and 4 without stating them.
+design does. The specification implies points 1 and 4 without stating them,
+except the restart case of point 4, in which the design and the drain model
+differ and which the specification states.
 Point 1 follows from specification section 7.3, in which the issue stops until
 the new fold is applied. Point 4 follows from specification section 5.2, in
 which a resident stamped with the drain epoch stays and the epoch advances
@@ -397,7 +399,12 @@ and 3.2).
 3. A pulse of ``ord_drain`` during a drain restarts the sweep, and the drain
    then covers every resident present at the new pulse.
 4. With the age evictor off, fragments inserted after an idle drain pulse
-   stay in their bank until later input or the next drain removes them.
+   stay in their bank until later input or the next drain removes them. In
+   the design, one exception applies when the pulse restarts a drain: the
+   eviction operation left out of the drain's count can evict, as a single, a
+   fragment inserted with the new drain epoch in the first two cycles after
+   the pulse (specification section 5.2). The drain model has no stamps and
+   the pipeline model no drain, so neither shows it.
 5. A drain evicts every resident whose stamp is not the drain epoch. With
    the age evictor off the epoch advances only at drains, so no stamp can
    alias. With it on, a resident that the sweep missed while it read as

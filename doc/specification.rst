@@ -276,8 +276,14 @@ operation that is in B1 or B2, or is issued, in the second cycle after the
 pulse, when the bank records the drain. That operation was judged with the
 previous stamp mask, and the sweep visits its set again before the drain
 ends. A second pulse during a drain restarts it, and the drain then covers
-every resident present at the new pulse. Residents inserted during the drain
-stay while their stamp is the drain epoch.
+every resident present at the new pulse. On a restart, the operation left out
+of the count judges with the mask of the drain being restarted, which keeps
+only that drain's epoch. It can therefore also evict a resident that a lookup
+inserted with the new drain epoch in the first two cycles after the pulse.
+That resident leaves as a single, and nothing is lost, doubled or reordered.
+A drain that starts while no drain runs evicts no such resident, because the
+mask before it keeps every young stamp. Apart from that case, residents inserted during the drain stay
+while their stamp is the drain epoch.
 
 The 4-bit stamp can alias a resident that is 16 or more epochs old with the
 drain epoch. While the age evictor is off, the epoch advances only at drains,

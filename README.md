@@ -22,7 +22,8 @@ databases whose inputs' content was unchanged. The last, on commit
 f32fa87, ended with exit code 0 after 174 minutes, and every level of the
 frozen design and of the ECO read SIGNOFF PASS in `signoff run --release`. The figures below come from that run unless
 another run is named (`runs/release.rst`, section 7). Later commits change
-documents and run records only.
+documents, run records and one comment in the floorplan check's self-test
+only.
 
 Release 1.3 changes the bank's RTL and the routed repair of the bank and
 the top, and adds checks. The merge partition and its ECO read the figures
@@ -143,6 +144,12 @@ Open and known weaknesses:
   `ord_drain` at the bank; a restart by the hash-change drain is not tested
   at the top (`runs/drain_restart.rst`, section 4). The pipeline model does
   not check the design's own B2 writes (W12).
+- On a drain restart, the eviction operation left out of the drain's count
+  judges with the restarted drain's stamp mask, so it can evict, as a
+  single, a resident inserted with the new drain epoch in the first two
+  cycles after the pulse. Nothing is lost, doubled or reordered; the
+  resident only misses a merge. Specification, section 5.2, and W11 state
+  the case; no bench case checks it.
 - `make outline` on the current netlists gives a bank 0.43 um wider and
   0.27 um taller and a die 1.08 by 0.27 um larger than the outline derived
   at RTL freeze, which the layout keeps (specification, section 14.1).
