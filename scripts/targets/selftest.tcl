@@ -34,7 +34,7 @@ switch $kind {
   }
   utilization_band {
     # The core grows by 4% in height, which leaves the cells about two
-    # points under the target and inside the earlier 50 to 60% band
+    # points under the target
     set core [$block getCoreArea]
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] \
       [expr {[$core yMax] + [$core dy] / 25}]]
